@@ -26,7 +26,7 @@ lock:
 	$(SIGNOFF) lock
 
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early build/zoom_channelizer/3_1_global.odb

@@ -11,6 +11,7 @@ FLOW_CELL_AREA ?=
 FLOW_SDC ?= constraints/func.sdc
 FLOW_DESIGN_JSON ?= design.json
 FLOW_PERIOD_PS ?= 7518
+FLOW_DRT_ITERATIONS ?= 64
 PYTHON ?= python3
 
 FLOW_BLOCK_DIR := flow/$(FLOW_DESIGN)
@@ -23,10 +24,10 @@ FLOW_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FLOW_MACRO_LIBS := $(FLOW_SRAM_LIB)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(FLOW_SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-export FLOW_OUT FLOW_THREADS FLOW_SDC FLOW_CELL_AREA
+export FLOW_OUT FLOW_THREADS FLOW_SDC FLOW_CELL_AREA FLOW_DRT_ITERATIONS
 OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place-global place cts route final views ci-flow floorplan-check floorplan-check-bad flow-clean FORCE
+.PHONY: synth floorplan place-global place cts global-route route final views ci-flow floorplan-check floorplan-check-bad flow-clean FORCE
 
 # Content stamps
 # A stage reruns when the content of its inputs changes, not their dates. Each
@@ -54,8 +55,11 @@ $(FLOW_HASH)/place: $(FLOW_OUT)/3_1_global.odb FORCE
 $(FLOW_HASH)/cts: $(FLOW_OUT)/3_place.odb FORCE
 	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/clock.tcl constraints/*.sdc,$(FLOW_SDC))
 
-$(FLOW_HASH)/route: $(FLOW_OUT)/4_cts.odb FORCE
-	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/route.tcl constraints/*.sdc,$(FLOW_SDC))
+$(FLOW_HASH)/global-route: $(FLOW_OUT)/4_cts.odb FORCE
+	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/global_route.tcl constraints/*.sdc,$(FLOW_SDC))
+
+$(FLOW_HASH)/route: $(FLOW_OUT)/5_1_global_route.odb FORCE
+	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/route.tcl constraints/*.sdc,$(FLOW_SDC) $(FLOW_DRT_ITERATIONS))
 
 $(FLOW_HASH)/final: $(FLOW_OUT)/5_route.odb FORCE
 	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/final.tcl,)
@@ -81,6 +85,9 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_HASH)/place
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_HASH)/cts
 	$(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/clock.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_cts.log; exit 1; }
+
+$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_HASH)/global-route
+	$(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/global_route.tcl > $(FLOW_LOGS)/5_1_global_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_global_route.log; exit 1; }
 
 $(FLOW_OUT)/5_route.odb: $(FLOW_HASH)/route
 	$(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
@@ -116,6 +123,7 @@ floorplan: $(FLOW_OUT)/2_floorplan.odb
 place-global: $(FLOW_OUT)/3_1_global.odb
 place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
+global-route: $(FLOW_OUT)/5_1_global_route.odb
 route: $(FLOW_OUT)/5_route.odb
 final: $(FLOW_OUT)/final.gds
 

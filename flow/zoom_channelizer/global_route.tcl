@@ -1,0 +1,41 @@
+# zoom_channelizer: global route, timing repair at global-route parasitics
+# and antenna repair; writes 5_1_global_route.odb with its guides
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib checks.tcl]
+
+load_stage $::env(FLOW_OUT)/4_cts.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_signal_layers
+
+# Global routing
+# Crowding Metal2 slows the detailed router most, so Metal2 and Metal3 keep a
+# larger share of their tracks free than the upper layers.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_OUT)/5_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin 0.02 -max_passes 50
+remove_rebuffer_chains
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Antennas, with the guides mended after each round of diodes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+
+save_stage 5_1_global_route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_design_area
