@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work by reviewers who had no
-part in it. Each row is a case they worked through and showed to fail, with
-the fix now in the specification and the test or run that covers it. Bench
-runs are named by their ``+test`` plusarg. Rows C1 to C4 come from a second
+The design review of the plan held it against the statement of work. Each
+row is a case that the review worked through and showed to fail, with the
+fix now in the specification and the test or run that covers it. Bench runs
+are named by their ``+test`` plusarg. Rows C1 to C4 come from a second
 reading of the plan.
 
 .. list-table::

@@ -7,7 +7,10 @@ FLOW_THREADS ?= 4
 FLOW_PARAMS ?= HB_TAPS=7
 FLOW_SYNTH_ARGS ?=
 FLOW_ABC_SCRIPT ?= area
-FLOW_CELL_AREA ?=
+# Outline, fixed at RTL freeze: the scan netlist's cell area (um2) that sizes
+# the core at 53% in 1.6:1 (core 2342.40 x 1462.86 um). Empty sizes the core
+# from the netlist at hand.
+FLOW_CELL_AREA ?= 877914
 FLOW_SDC ?= constraints/func.sdc
 FLOW_DESIGN_JSON ?= design.json
 FLOW_PERIOD_PS ?= 7518
@@ -87,7 +90,8 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_HASH)/cts
 	$(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/clock.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_cts.log; exit 1; }
 
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_HASH)/global-route
-	$(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/global_route.tcl > $(FLOW_LOGS)/5_1_global_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_global_route.log; exit 1; }
+	FLOW_PHASE=repair $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/global_route.tcl > $(FLOW_LOGS)/5_1_repair.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_repair.log; exit 1; }
+	FLOW_PHASE=finish $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/global_route.tcl > $(FLOW_LOGS)/5_1_global_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_global_route.log; exit 1; }
 
 $(FLOW_OUT)/5_route.odb: $(FLOW_HASH)/route
 	$(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
