@@ -37,9 +37,12 @@ FINAL_ODB := build/zoom_channelizer/6_final.odb
 SIGNOFF_OUT := build/signoff/zoom_channelizer
 OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-clock own-current own-utilization
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; \
 	exit $$status
 

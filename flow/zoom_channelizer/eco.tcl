@@ -1,56 +1,106 @@
-# zoom_channelizer: timing repair round on the routed design
-# Reads the sign-off parasitics (ECO_SPEF_DIR/CORNER.spef) and writes 5_1_eco.odb.
+# zoom_channelizer: timing repair on the routed design (ECO)
+#
+# Two sessions. The first extracts the routed database with the kit's
+# OpenRCX rules and writes build/.../5_2_eco_<corner>.spef; it saves no
+# database, since extraction drops the detailed router's patches. The second
+# reads the routed database and those parasitics, repairs setup and then
+# hold at both corners, legalizes only new and resized cells, reroutes the
+# nets whose pins changed or moved and writes 5_2_eco.odb.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
+
+set phase [expr {[info exists ::env(FLOW_PHASE)] ? $::env(FLOW_PHASE) : "extract"}]
+set spef_base $::env(FLOW_OUT)/5_2_eco
 
 load_stage $::env(FLOW_OUT)/5_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_signal_layers
-foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+
+if {$phase eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_base.spef
+  exit
 }
+
+foreach corner [dict keys $corner_libs] {
+  read_spef -corner $corner $spef_base.spef
+}
+puts "ECO: before repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 10 -format end -digits 3
+report_checks -path_delay min -group_path_count 10 -format end -digits 3
 
 # Unchanged cells stay put: only new and resized cells may move.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-  }
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02
+# Setup by sizing and pin swaps only: rebuffering looks for each net's
+# global route, which the routed database doesn't keep (RSZ-0074), and
+# mixing placement estimates with the extracted parasitics is refused
+# (EST-0104). Hold buffers are placed with the extracted parasitics.
+repair_timing -setup -setup_margin 0.02 -max_passes 20 -skip_buffer_removal -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+check_placement
 
 # Nets whose pins changed or moved lose their wires and are routed again.
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [$inst getMaster] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
   }
 }
-global_route -end_incremental
-repair_antennas sg13g2_antennanp -iterations 3
+puts "ECO: wires removed from $touched nets"
+detailed_route -output_drc $::env(FLOW_OUT)/5_2_eco_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(FLOW_DRT_ITERATIONS) -verbose 1
+
+# Antennas from the routed wires, the routed design's included: diodes, then
+# the router again, at most three rounds
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $::env(FLOW_OUT)/5_2_eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $::env(FLOW_DRT_ITERATIONS) -verbose 1
+  incr rounds
+}
+puts "ECO: antenna rounds $rounds"
+
+# Filler last, as the stock flow places it after routing, so that diodes
+# find room
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-detailed_route -output_drc $::env(FLOW_OUT)/5_1_eco_drc.rpt -droute_end_iter 64
 global_connect
+check_placement
 require_supplies
 
-save_stage 5_1_eco
+save_stage 5_2_eco
+puts "ECO: after repair, at the same parasitics for unchanged nets"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(FLOW_OUT)/5_route.odb
+read_db $::env(FLOW_OUT)/5_2_eco.odb
 
 density_fill -rules $platform_dir/fill.json
 global_connect
