@@ -43,6 +43,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance first: the routed design has weak gates that drive
+# nets detoured round the macros (a nand3_1 on 1.8 mm of wire from channel
+# E1 to E2, 4.8 ns of slew, in the first routed run), which only buffering
+# mends. repair_design buffers them with its own Steiner estimates.
+repair_design -slew_margin 10 -cap_margin 10
+
 # Setup by sizing and pin swaps only: rebuffering looks for each net's
 # global route, which the routed database doesn't keep (RSZ-0074), and
 # mixing placement estimates with the extracted parasitics is refused
