@@ -112,3 +112,19 @@ of delay. Global routing had seen it shorter and left it unbuffered.
 Sizing alone (the ECO's first version) took the design to -0.78 ns; the
 ECO now buffers slew and capacitance misses (``repair_design``) before it
 sizes.
+
+Congestion
+----------
+
+.. image:: route_taps_congestion.png
+   :width: 600
+   :alt: global-route usage per gcell, worst layer
+
+Usage per 7.2 um gcell of the global route (``5_1_global_route.odb``),
+worst layer, drawn by ``scripts/congestion_picture.py``. Usage counts the
+tracks that the layer adjustments hold back, so 100% means no free track.
+White to blue is up to 80%, yellow above 80%, orange above 90%, red above
+100%; macros are grey. No gcell overflows. Metal2 and Metal3 carry the
+load of the spine and of the pin-side channels (over 90% in 33% and 18%
+of the gcells outside macros), while Metal4 and Metal5 stay above 90% in
+only 3% and 2%.
