@@ -9,19 +9,12 @@ set_max_fanout 8 [current_design]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# Port budgets count from the registers' mean clock arrival in functional
-# mode, where the neighbours balance at the insertion delay. While shifting,
-# and for the test ports in every mode, the tester times them at the pins.
+# Port budgets count from the registers' mean clock arrival in every mode,
+# the scan ports' too, so that the tree's insertion delay is not counted
+# against them (before the tree this is the clock itself).
 source /opt/signoff/sdc.tcl
-if {$port_reference eq "mean"} {
-  set sample_outside [at_mean_arrival clk_sample]
-  set fabric_outside [at_mean_arrival clk_fabric]
-} else {
-  set sample_outside [list -clock clk_sample]
-  set fabric_outside [list -clock clk_fabric]
-}
-set sample_tester [list -clock clk_sample]
-set fabric_tester [list -clock clk_fabric]
+set sample_outside [at_mean_arrival clk_sample]
+set fabric_outside [at_mean_arrival clk_fabric]
 
 # Down-converter input
 set ddc_inputs [get_ports {ddc_valid ddc_pol ddc_i[*] ddc_q[*]}]
@@ -63,22 +56,22 @@ set_false_path -hold -from [get_ports rst_sample_n]
 # Chains 0 to 6 shift on clk_sample and chain 7 on clk_fabric.
 set sample_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set sample_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$sample_tester -max $scan_budget $sample_scan_in
-set_input_delay {*}$sample_tester -min 0.0 $sample_scan_in
-set_output_delay {*}$sample_tester -max $scan_budget $sample_scan_out
-set_output_delay {*}$sample_tester -min 0.0 $sample_scan_out
-set_input_delay {*}$fabric_tester -max $scan_budget [get_ports scan_in[7]]
-set_input_delay {*}$fabric_tester -min 0.0 [get_ports scan_in[7]]
-set_output_delay {*}$fabric_tester -max $scan_budget [get_ports scan_out[7]]
-set_output_delay {*}$fabric_tester -min 0.0 [get_ports scan_out[7]]
+set_input_delay {*}$sample_outside -max $scan_budget $sample_scan_in
+set_input_delay {*}$sample_outside -min 0.0 $sample_scan_in
+set_output_delay {*}$sample_outside -max $scan_budget $sample_scan_out
+set_output_delay {*}$sample_outside -min 0.0 $sample_scan_out
+set_input_delay {*}$fabric_outside -max $scan_budget [get_ports scan_in[7]]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$fabric_outside -max $scan_budget [get_ports scan_out[7]]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports scan_out[7]]
 
 # The test controls are held by case analysis at sign-off and only the flow
 # times them. The tester drives them against the clock at the pin, so the
 # tree's latency does not count against the crossing bound into the fabric
 # domain.
 set test_controls [get_ports {scan_enable scan_mode}]
-set_input_delay {*}$sample_tester -max 1.0 $test_controls
-set_input_delay {*}$sample_tester -min 0.0 $test_controls
+set_input_delay -clock clk_sample -max 1.0 $test_controls
+set_input_delay -clock clk_sample -min 0.0 $test_controls
 
 # Clock domain crossings
 # clk_sample and clk_fabric are asynchronous. Every crossing goes through a

@@ -19,6 +19,5 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
   set_case_analysis 0 [get_ports scan_enable]
 }
 
-set port_reference mean
 set scan_budget 3.0
 source [file join [file dirname [info script]] common.sdc]

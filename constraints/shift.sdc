@@ -13,6 +13,5 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_fabric]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_enable]
 
-set port_reference pin
 set scan_budget 10.0
 source [file join [file dirname [info script]] common.sdc]

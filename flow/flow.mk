@@ -109,7 +109,9 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_HASH)/final
 
 # Stream-out through KLayout. The technology file gets absolute LEF paths,
 # since KLayout reads relative ones from the DEF's folder and drops the vias
-# with only a warning when they miss.
+# with only a warning when they miss. The SRAM LEFs also define bit-cell
+# kit cells that have no layout and that the design never places; the
+# stream script takes that exception from GDS_ALLOW_EMPTY.
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/6_final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
@@ -118,10 +120,10 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/6_final.odb
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  --map-files $(FLOW_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(FLOW_OUT)/6_final.def \
 	  -rd in_files="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt \
-	  -rd allow_empty='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
 
 # A constraint that matches nothing is only a warning in OpenSTA, so the

@@ -75,3 +75,8 @@ reason = "the scan chains are stitched in the flow after placement"
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "AHB-Lite lets a slave ignore the burst and protection signals"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and the slave answers IDLE and BUSY alike with a zero-wait OKAY"

@@ -214,6 +214,65 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Leaves across a macro
+# The tree builder clusters sinks by distance, so a leaf buffer can sit on
+# the far side of an SRAM from its registers, and the net then detours round
+# the macro (1.37 mm for four registers in the first routed run, 306 ps of
+# clock slew at the typical corner). Such a leaf gets a sg13g2_buf_16 among
+# its sinks.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set repeater_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set sinks {}
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } else {
+      lappend sinks $inst
+      if {[string match sg13g2_buf* [[$inst getMaster] getName]]} { set trunk 1 }
+    }
+  }
+  if {$driver eq "" || [llength $sinks] == 0 || $trunk} continue
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$driver getLocation] driver_x driver_y
+  set low_x [expr {min($driver_x, $centre_x)}]
+  set high_x [expr {max($driver_x, $centre_x)}]
+  set low_y [expr {min($driver_y, $centre_y)}]
+  set high_y [expr {max($driver_y, $centre_y)}]
+  set across 0
+  foreach box $macro_boxes {
+    if {$low_x < [$box xMax] && $high_x > [$box xMin] && $low_y < [$box yMax] && $high_y > [$box yMin]} {
+      set across 1
+      break
+    }
+  }
+  set distance [expr {(abs($driver_x - $centre_x) + abs($driver_y - $centre_y)) / double($dbu)}]
+  if {!$across || $distance < 150} continue
+  set name leaf_repeater_$repeater_index
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "%s: %s, %d sinks, driver %.0f um away" $name [$net getName] [llength $sinks] $distance]
+  incr repeater_index
+}
+puts "Leaf repeaters: $repeater_index"
+estimate_parasitics -placement
+
 # Branch trim
 # The tree builder balances the taps and the large gates only roughly, and
 # whole channels come out up to 0.2 ns away from the register mean. A late

@@ -32,6 +32,13 @@ if {$phase eq "repair"} {
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_checks -path_delay max -group_path_count 10 -format end -digits 3
+
+  # Nets that detour round the macro columns are far longer here than at
+  # placement, and a weak driver on one breaks slew long before its path
+  # reaches the top of the setup list (a nand3_1 on 1.8 mm from channel E1
+  # to E2 cost 3.6 ns in the first routed run), so slew and capacitance are
+  # repaired before setup.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.02 -max_passes 50
   save_stage 5_1_repair
   exit
