@@ -80,3 +80,38 @@ reason = "AHB-Lite lets a slave ignore the burst and protection signals"
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and the slave answers IDLE and BUSY alike with a zero-wait OKAY"
+
+# Crossings between clk_sample and clk_fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "cross_run", "u_sample_control.sticky_overflow", "u_sample_control.sticky_drop", "u_sample_control.sticky_bist_done"]
+reason = "the register handshake's request and acknowledge, CTRL.RUN and the sticky status bits, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_address", "held_data", "held_write", "held_run"]
+reason = "held by the fabric side from the request's rise until the acknowledge falls; the sample side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata", "access_error"]
+reason = "held by the sample side while the acknowledge is high; the fabric side loads them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_sample.stage1", "u_fabric_reset_sample.stage2"]
+modes = ["func"]
+reason = "released into the sample domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fabric_n"]
+modes = ["func"]
+reason = "the AHB-Lite bus reset, released synchronously to clk_fabric by the system, clears the fabric registers directly; its paths keep the 7.5 ns bound"
