@@ -44,9 +44,10 @@ reading of the plan.
        input in the pin row, tied bit masks, shared BIST nets delayed at
        their root, macro clock lead of at most 0.2 ns.
      - routed run's hold report at slow and fast, with the count and area
-       of the delay cells (after the tree, run ``cts_taps`` closed hold at
-       both corners with 784 hold buffers; the routed report is still to
-       come)
+       of the delay cells (first whole sign-off run, ``signoff_first``:
+       functional hold +0.095 ns slow, +0.040 ns typical, +0.001 ns fast,
+       closest at ``u_ctx3`` ``A_DIN[27]``, with 1,611 hold delay cells of
+       26,307 um2)
    * - R4
      - The filterbank's 5.5k cells need 86,000 to 103,000 um2 against
        117,700 um2 in a 150 um channel, and with 40 um halos only
@@ -56,7 +57,9 @@ reading of the plan.
        after 20 um halos. W2 is about 260 um and the core about 3.1 mm2.
      - placed run's density map and global-route congestion by channel
        (run ``place_hb7``: no overflow, W2 and E2 full, the other channels
-       lightly used)
+       lightly used; the channel-tap route, ``route_taps``, has no overflow
+       and its congestion picture shows W2, E2 and the spine over 90% on
+       Metal2 and Metal3)
    * - R5
      - A schedule write has raised its request when the sample reset
        falls, and the bus stalls for the whole reset. Or the fabric reset

@@ -14,4 +14,7 @@ route_hb7_gaps,2026-12-21,uncommitted,global_route,-0.450,-5.81,-0.005,0,,,
 cts_flow_018eb2a,2026-12-21,018eb2a,cts,0.051,0.000,0.020,,,1105866,60
 cts_taps,2026-12-21,uncommitted,cts,0.057,0.000,0.031,,,1101502,60
 route_flow_018eb2a,2026-12-21,018eb2a,detailed_route (34 iterations, not finished; timing at global route),-0.370,-3.772,0.031,0,47,,
-rtl_freeze,2026-12-21,bffd5a8,freeze,,,,,,877914,53.04
+rtl_freeze,2026-12-21,c48c20a,freeze,,,,,,877914,53.04
+route_taps_grt,2026-12-21,bffd5a8,global_route,-0.445,-11.86,-0.035,0,,,
+route_taps,2026-12-21,bffd5a8,detailed_route (extracted with OpenRCX before the ECO),-1.523,-54.891,-0.118,0,0,,
+signoff_first,2026-12-21,5cf93ae,signoff (whole run; hold is the shift mode's),-1.050,-14.57,-1.710,,0,1110050,

@@ -224,7 +224,12 @@ def group_by_array(entries, arrays):
     for start, end, milliamps in entries:
         x, y = (start[0] + end[0]) / 2, (start[1] + end[1]) / 2
         best = None
-        for number in grid.get((math.floor(x / BUCKET_UM), math.floor(y / BUCKET_UM)), ()):
+        # The drop analysis puts a via's nodes on each layer's own grid, so a
+        # segment's middle can fall in the bucket next to its array's.
+        column, row = math.floor(x / BUCKET_UM), math.floor(y / BUCKET_UM)
+        nearby = {number for i in (column - 1, column, column + 1) for j in (row - 1, row, row + 1)
+                  for number in grid.get((i, j), ())}
+        for number in sorted(nearby):
             box = arrays[number][0]
             distance = math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
             if best is None or distance < best[0]:

@@ -115,3 +115,8 @@ scheme = "other"
 from = ["rst_fabric_n"]
 modes = ["func"]
 reason = "the AHB-Lite bus reset, released synchronously to clk_fabric by the system, clears the fabric registers directly; its paths keep the 7.5 ns bound"
+
+# The kit's extra rules take over an hour on this die; a release of over
+# 10,000 cells leaves them out too
+[decks]
+extra_rules = false
