@@ -44,10 +44,10 @@ reading of the plan.
        input in the pin row, tied bit masks, shared BIST nets delayed at
        their root, macro clock lead of at most 0.2 ns.
      - routed run's hold report at slow and fast, with the count and area
-       of the delay cells (first whole sign-off run, ``signoff_first``:
-       functional hold +0.095 ns slow, +0.040 ns typical, +0.001 ns fast,
-       closest at ``u_ctx3`` ``A_DIN[27]``, with 1,611 hold delay cells of
-       26,307 um2)
+       of the delay cells (second whole sign-off run, ``signoff_second``:
+       hold +0.135 ns slow, +0.064 ns typical and +0.015 ns fast in both
+       modes, closest at ``u_pfb_hist_x`` ``A_WEN``, with 1,827 hold delay
+       cells of 29,834 um2; the first run had +0.001 ns fast with 1,611)
    * - R4
      - The filterbank's 5.5k cells need 86,000 to 103,000 um2 against
        117,700 um2 in a 150 um channel, and with 40 um halos only
