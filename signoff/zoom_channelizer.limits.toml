@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 32,000 cells
-cells = 64000
+# planned size: the first synthesis of the full RTL gave about 47,000 logic
+# cells at HB_TAPS = 7, the setting nearest the estimate of 32,000
+cells = 47000
 
 [limits]
 # 2% per rail at 1.25 times peak-workload power is 1.6% at the workload's own power
@@ -75,3 +76,23 @@ max = 256
 [[goal]]
 figure = "bench_lost_samples"
 max = 0
+
+# outline fixed at RTL freeze: 1.6:1 core at 53% utilization,
+# die 2,402.88 x 1,523.34 um
+[[goal]]
+figure = "die_area_um2"
+min = 3655000
+max = 3665000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
+
+# the chip grid lands only on six TopMetal2 taps per rail, three on the
+# north edge and three on the south, at a sixth, a half and five sixths of
+# the die width
+[power]
+sources.VDD = [["TopMetal2", 400.48, 7.74], ["TopMetal2", 1201.44, 7.74], ["TopMetal2", 2002.40, 7.74], ["TopMetal2", 400.48, 1515.60], ["TopMetal2", 1201.44, 1515.60], ["TopMetal2", 2002.40, 1515.60]]
+sources.VSS = [["TopMetal2", 400.48, 20.74], ["TopMetal2", 1201.44, 20.74], ["TopMetal2", 2002.40, 20.74], ["TopMetal2", 400.48, 1502.60], ["TopMetal2", 1201.44, 1502.60], ["TopMetal2", 2002.40, 1502.60]]

@@ -2,10 +2,14 @@ include = "signoff/zoom_channelizer.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; an experiment names its own with -D flow=FOLDER
+[vars]
+flow = "build/zoom_channelizer"
+
 [files]
-synth = "build/zoom_channelizer/1_synth.v"
-odb = "build/zoom_channelizer/6_final.odb"
-gds = "build/zoom_channelizer/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
