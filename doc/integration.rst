@@ -1,70 +1,171 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the zoom channelizer. The
-block is one flat level with all its supply pins on TopMetal2 and its
-signals on Metal1 to Metal5. Figures below are those of the current
-floorplan (commit 3b35d81), before RTL freeze, and the outline may still
-change by a few percent when it is fixed from the frozen scan netlist.
+The zoom channelizer is placed as one flat hard block of 2,402.88 x
+1,523.34 um. Its signals use Metal1 to Metal5, and its only supply pins are
+six TopMetal2 taps per rail on its own ring. TopMetal1 and TopMetal2 inside
+the outline carry the block's grid. Figures below come from the second whole
+run (commit 0559632), and the release figures will replace them.
 
 Power grid
 ----------
 
-The chip grid lands on six TopMetal2 taps per rail, three on the north edge
-and three on the south, at a sixth, a half and five sixths of the block's
-width. They are the block's only supply pins.
+The chip grid lands on three taps per rail on the north edge and three on
+the south edge, at a sixth, a half and five sixths of the block's width.
+Each tap is a 10 x 10 um pin on the TopMetal2 segment of the block's ring,
+and the ring spreads the current into the core straps. Coordinates are
+from the block's lower-left corner.
 
-================  ==========================================================
+================  ==============================================================
 Item              Value
-================  ==========================================================
+================  ==============================================================
 Die               2,402.88 x 1,523.34 um
 Core              (30.24, 30.24) to (2,372.64, 1,493.10) um
-Taps              10 x 10 um on TopMetal2, centres at x = 400.48, 1,201.44
-                  and 2,002.40 um
-VDD taps          y = 2.74 to 12.74 um (south), 1,510.60 to 1,520.60 um (north)
-VSS taps          y = 15.74 to 25.74 um (south), 1,497.60 to 1,507.60 um (north)
-Ring              TopMetal1 and TopMetal2, 10 um wide, 3 um apart, VDD outside
-Core straps       TopMetal1 vertical and TopMetal2 horizontal, 10 um wide,
-                  74 um pitch for each net, offset 20 um from the core edge
-Rails             Metal1, 0.44 um, on every row, tied to each TopMetal1 strap
-                  by a via stack of at most four cut columns
-Over the SRAMs    Metal5 straps 2 um wide across the macros' Metal4 supply
-                  stripes: 12 um pitch over the two history SRAMs, 36 um over
-                  the context and schedule SRAMs, tied to TopMetal1 above
-================  ==========================================================
+Taps              10 x 10 um on TopMetal2, centres at x = 400.48, 1,201.44 and
+                  2,002.40 um
+VDD tap centres   y = 7.74 um (south) and 1,515.60 um (north)
+VSS tap centres   y = 20.74 um (south) and 1,502.60 um (north)
+Ring              TopMetal2 horizontal and TopMetal1 vertical, 10 um wide, 3 um
+                  apart, 4.5 um outside the core, VDD outside. VDD spans
+                  2.74 to 12.74 um and 1,510.60 to 1,520.60 um in y, VSS 15.74
+                  to 25.74 um and 1,497.60 to 1,507.60 um
+TopMetal1 straps  vertical, 10 um wide, 74 um pitch for each net. Centres from
+                  x = 50.24 um for VSS (32 straps) and 87.24 um for VDD (31)
+TopMetal2 straps  horizontal, 10 um wide, 74 um pitch for each net. Centres
+                  from y = 50.24 um for VSS (20 straps) and 87.24 um for VDD (19)
+Rails             Metal1, 0.44 um, on every row
+Over the SRAMs    Metal5 horizontal straps, 2 um wide, across the macros'
+                  Metal4 supply stripes. History SRAMs: 12 um pitch, VDD at 7,
+                  19, 31, 43 and 55 um and VSS at 1 to 61 um (six) above the
+                  macro's lower edge. Context and schedule SRAMs: 36 um pitch,
+                  VDD at 28, 64 and 100 um, VSS at 10, 46 and 82 um
+Vias              Metal1 rail to TopMetal1 strap: a stack of Via1 to TopVia1, at
+                  most four cuts wide. TopMetal1 to TopMetal2: 5 x 5 TopVia2
+                  at every crossing of one net. Metal4 stripe to Metal5
+                  strap: 24 Via4 cuts. Metal5 strap to TopMetal1: 11 TopVia1
+                  cuts
+================  ==============================================================
 
-Metal5 over the macros is shared with signals that cross them, so the
-straps are densest over the history SRAMs, which work every cycle. The
-chip's straps should meet each tap from TopMetal2 or from a TopVia2 array
-over it. The block's static drop is budgeted at 1.6% per rail at the peak
-workload's own power, fed only from these taps, so the chip grid must leave
-the drop up to the taps inside the chip's own budget. The drop and current
-figures at the measured workload are not yet available.
+Metal5 over the macros is shared with the signals that cross them, so the
+straps are densest over the two history SRAMs, which are accessed every
+cycle. The chip's straps should meet each tap from TopMetal2 or from a
+TopVia2 array over it. The block takes the specification's whole 2% drop
+limit from its taps inward, so the drop from the chip's supply to the taps
+belongs to the chip's own budget.
+
+The drop and current figures below come from sign-off's static drop
+analysis of the second whole run's database (commit 0559632), fed only at
+the six tap centres of each rail, and from ``make power-report``, which
+scales that analysis by 1.25. The analysis is linear, so the drop and every
+current at 1.25 times the workload's power are 1.25 times the analysed ones.
+
+=====================================  ==============================  ===========================
+Figure                                 Measured                        Limit
+=====================================  ==============================  ===========================
+Workload power (typical corner)        103.69 mW, 86.41 mA a rail
+Static drop at the workload's power    VDD 4.17 mV, VSS 4.05 mV        1.6% (19.2 mV)
+Static drop at 1.25 x that power       VDD 0.43% (5.21 mV), VSS 0.42%  2% (24 mV)
+Current of one tap at 1.25 x           15.2 to 21.2 mA                 (one sixth would be 18.0)
+Worst strap current density at 1.25 x  31.3% of the DC limit (rail)    70%
+Worst via current density at 1.25 x    6.1% (Via1 to Via4 stacks)      70%
+=====================================  ==============================  ===========================
+
+The six taps of a rail share its current unevenly, from 14.0 to 19.6%
+each, and the three north taps carry 54% of each rail's current. The
+worst drop lies in channel W2 beside the filterbank, at (653, 669) um on
+VDD. These figures are estimates in two respects. Power was analysed at
+the typical corner only, and 10.3% of it (almost all in the two history
+SRAMs) comes from the kit's typical SRAM Liberty. The SRAM current enters
+at the macros' abstract supply pins, so the drop inside the macros is not
+included.
 
 Pins
 ----
 
-============  ========================================================
-Edge          Pins
-============  ========================================================
-West          ``ddc_*``, into channel W2 by the filterbank
-East          ``out_*``, from channel E2
-North         ``ahb_*`` and, at the centre, the clocks and resets
-South         scan ports, at the centre
-============  ========================================================
+Every signal pin sits on the edge facing its neighbour. Pins are on Metal2
+on the north and south edges and on Metal3 on the west and east edges.
 
-Clocks and budgets
-------------------
+=====  ====================================================  ======================  =====
+Edge   Pins                                                  Span (um)               Count
+=====  ====================================================  ======================  =====
+West   ``ddc_i``, ``ddc_pol``, ``ddc_q``, ``ddc_valid``      y = 656.9 to 866.9      22
+East   ``out_context``, ``out_data``, ``out_ready``,         y = 588.8 to 815.6      72
+       ``out_valid``
+North  ``ahb_*``, ``clk_fabric``, ``clk_sample``,            x = 837.6 to 1,562.9    98
+       ``rst_fabric_n``, ``rst_sample_n`` (clocks and
+       resets at x = 1,193.8 to 1,209.1)
+South  ``scan_enable``, ``scan_in``, ``scan_mode``,          x = 1,173.1 to 1,229.8  18
+       ``scan_out``
+=====  ====================================================  ======================  =====
+
+Clocks and port budgets
+-----------------------
 
 The port budgets count from the mean clock arrival at the block's
-registers, because the down-converter and the spectrometer balance at the
-block's insertion delay. The sample clock's insertion delay is at most
-3.0 ns at the slow corner and its skew at most 0.6 ns over every sink,
-macros included. The current tree reads 2.21 to 2.54 ns with placement
-parasitics (run ``cts_taps``). The fabric clock is asynchronous to the
-sample clock, and every crossing inside the block has its own
-synchronizer or handshake.
+registers, because the down-converter and the spectrometer balance their
+trees at the block's insertion delay. The budgets assume that an
+``sg13g2_buf_4`` drives each input and that each output drives 20 fF.
 
-``rst_fabric_n`` must be released synchronously to ``clk_fabric``, since
-the AHB-Lite slave uses it directly. ``rst_sample_n`` may be released at
-any time. In scan mode both reset ports reach their flip-flops directly.
+================  =========================================  ============  =========================
+Interface         Ports                                      Clock         Budget outside the block
+================  =========================================  ============  =========================
+Down-converter    ``ddc_*``                                  clk_sample    input 3.7 ns
+Output stream     ``out_valid``, ``out_data``,               clk_sample    output 3.0 ns
+                  ``out_context``
+Output stream     ``out_ready``                              clk_sample    input 3.0 ns
+AHB-Lite          ``ahb_*``                                  clk_fabric    9.0 ns each way
+Scan (``shift``)  ``scan_in[6:0]``, ``scan_out[6:0]``         clk_sample    10.0 ns each way at 25 MHz
+Scan (``shift``)  ``scan_in[7]``, ``scan_out[7]``            clk_fabric    10.0 ns each way at 25 MHz
+================  =========================================  ============  =========================
+
+In the second whole run the sample clock reaches the registers from 1.966
+to 2.600 ns at the slow corner with extracted parasitics, with a mean of
+2.333 ns, which is the arrival that the neighbours balance against. The
+insertion delay of 2.600 ns is within the 3.0 ns limit. The skew over
+every sink (0.634 ns against 0.6 ns) and the SRAM clock lead (0.231 ns
+against 0.2 ns) are still open misses. ``make clock-check`` measures all
+three on the final database. The fabric clock has 0.115 ns of
+skew over its 182 registers and is asynchronous to the sample clock. Every
+crossing inside the block has its own synchronizer or handshake.
+
+Resets
+------
+
+``rst_sample_n`` may be asserted and released at any time, because it is
+synchronized inside the block. ``rst_fabric_n`` is the AHB-Lite bus reset
+and must be released synchronously to ``clk_fabric``, since the slave uses
+it directly. The two resets are independent: either may be asserted alone,
+and the block gives ERROR to an AHB access that needs the sample domain
+while that domain is in reset. In ``scan_mode`` both reset ports reach
+their flip-flops directly, so the tester owns them.
+
+Registers
+---------
+
+The register map, the schedule window at 0x800 and the outcome of
+accesses that meet on one resource are given in the interface document
+(Zoom channelizer interface, sections Registers, Schedule window, and
+Crossings and resets).
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final database into
+``build/views``, and ``make views-read`` reads them back in fresh OpenROAD
+and OpenSTA sessions. ``make views-commit`` copies the abstract and the
+three timing models into ``views/`` in the repository.
+
+=================================  ==========================================  =====================
+View                               File                                        Target
+=================================  ==========================================  =====================
+Layout                             ``zoom_channelizer.gds``                    ``make views``
+Abstract                           ``zoom_channelizer.lef``                    ``make views``
+Timing model, slow, typ and fast   ``zoom_channelizer_slow.lib`` and so on     ``make views``
+Netlist                            ``zoom_channelizer.v``                      ``make views``
+Parasitics for each corner         ``zoom_channelizer_slow.spef`` and so on    ``make views``
+Constraints for each mode          ``zoom_channelizer_func.sdc``,              ``make views``
+                                   ``zoom_channelizer_shift.sdc``
+Scan shift with SDF, netlist       ``build/scan/sdf``                          ``make scan-sim-sdf``
+SRAM BIST, netlist                 ``build/bist``                              ``make bist-sim``
+Drop and current density report    ``build/checks/power``                      ``make power-report``
+=================================  ==========================================  =====================

@@ -9,6 +9,7 @@ CHECKS_OPENROAD = openroad -no_init -exit -threads $(CHECKS_THREADS)
 CHECKS_STDIN_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS)
 
 .PHONY: clock-check current-density utilization-check clock-check-bad current-density-bad utilization-check-bad
+.PHONY: power-report power-report-bad
 
 # Clock tree at the slow corner, from a routed or clock-tree database
 clock-check: ODB ?= build/zoom_channelizer/6_final.odb
@@ -22,6 +23,14 @@ current-density: ODB ?= build/zoom_channelizer/6_final.odb
 current-density: SCALE ?= 1.25
 current-density:
 	$(PYTHON) scripts/current_density.py --ir-dir $(IR_DIR) --odb $(ODB) --scale $(SCALE) --threads $(CHECKS_THREADS)
+
+# Drop, current density and tap currents at 1.25 times the workload's power,
+# from a sign-off run that holds the power and ir checks
+power-report: RUN ?= build/signoff/zoom_channelizer
+power-report: ODB ?= build/zoom_channelizer/6_final.odb
+power-report: SCALE ?= 1.25
+power-report:
+	$(PYTHON) scripts/power_report.py --run $(RUN) --odb $(ODB) --scale $(SCALE) --out $(CHECKS_OUT)/power --threads $(CHECKS_THREADS)
 
 # Utilization and aspect of the outline
 utilization-check: ODB ?= build/zoom_channelizer/2_floorplan.odb
@@ -72,3 +81,43 @@ utilization-check-bad:
 	status=$$?; grep -E "PASS|FAIL" $(CHECKS_OUT)/utilization_bad.log; \
 	if [ $$status -eq 0 ]; then echo "check_utilization passed a shrunken core"; exit 1; fi; \
 	grep -q "^utilization .* FAIL" $(CHECKS_OUT)/utilization_bad.log && grep -q "^core aspect .* FAIL" $(CHECKS_OUT)/utilization_bad.log
+
+# The drop report gets copies of the run with one file broken each: VSS
+# voltages missing, a garbled VDD voltage, a VDD source moved off the ring,
+# a VDD point 30 mV low (its log's worst drop to match) and the first loaded
+# TopMetal2 segment at 1 A. The copies link the run's other files, so each
+# broken file replaces its link before it is written.
+POWER_BAD = $(CHECKS_OUT)/power_bad
+power_copy = rm -rf $(POWER_BAD)/$(1) && mkdir -p $(POWER_BAD)/$(1)/ir $(POWER_BAD)/$(1)/power && \
+  ln -s $(abspath $(RUN))/report.json $(POWER_BAD)/$(1)/report.json && \
+  for file in $(abspath $(RUN))/power/*.tsv $(abspath $(RUN))/power/*.lib; do ln -s $$file $(POWER_BAD)/$(1)/power/; done && \
+  for file in $(abspath $(RUN))/ir/*.csv $(abspath $(RUN))/ir/*.log; do ln -s $$file $(POWER_BAD)/$(1)/ir/; done
+power_bad_run = $(PYTHON) scripts/power_report.py --run $(POWER_BAD)/$(1) --odb $(ODB) --limits $(2) --out $(POWER_BAD)/$(1)/maps \
+  --threads $(CHECKS_THREADS) > $(POWER_BAD)/$(1).log 2>&1; status=$$?; grep -E "$(3)" $(POWER_BAD)/$(1).log; \
+  if [ $$status -eq 0 ]; then echo "power_report passed $(4)"; exit 1; fi; grep -qE "$(3)" $(POWER_BAD)/$(1).log
+
+power-report-bad: RUN ?= build/signoff/zoom_channelizer
+power-report-bad: ODB ?= build/zoom_channelizer/6_final.odb
+power-report-bad: LIMITS ?= signoff/zoom_channelizer.limits.toml
+power-report-bad:
+	$(call power_copy,missing)
+	rm $(POWER_BAD)/missing/ir/VSS.voltage.csv
+	$(call power_bad_run,missing,$(LIMITS),^FAIL: no file .*VSS.voltage.csv,a missing voltage file)
+	$(call power_copy,garbled)
+	rm $(POWER_BAD)/garbled/ir/VDD.voltage.csv
+	sed '5s/,[^,]*$$/,x/' $(RUN)/ir/VDD.voltage.csv > $(POWER_BAD)/garbled/ir/VDD.voltage.csv
+	$(call power_bad_run,garbled,$(LIMITS),unparsed line,a garbled voltage file)
+	$(call power_copy,off_ring)
+	sed '/^sources.VDD/s/\["TopMetal2", 400.48, 7.74\]/["TopMetal2", 400.48, 40.0]/' $(LIMITS) > $(POWER_BAD)/off_ring.toml
+	grep -q '400.48, 40.0' $(POWER_BAD)/off_ring.toml
+	$(call power_bad_run,off_ring,$(POWER_BAD)/off_ring.toml,^FAIL: VDD source .* misses the VDD ring,a source off the ring)
+	$(call power_copy,low_point)
+	rm $(POWER_BAD)/low_point/ir/VDD.voltage.csv $(POWER_BAD)/low_point/ir/VDD.log
+	awk -F, -v OFS=, 'NR == 5 { $$6 = 1.17 } { print }' $(RUN)/ir/VDD.voltage.csv > $(POWER_BAD)/low_point/ir/VDD.voltage.csv
+	sed 's/^Worstcase IR drop: .*/Worstcase IR drop: 3.00e-02 V/' $(RUN)/ir/VDD.log > $(POWER_BAD)/low_point/ir/VDD.log
+	$(call power_bad_run,low_point,$(LIMITS),^VDD .* FAIL,a drop over the limit)
+	$(call power_copy,hot)
+	rm $(POWER_BAD)/hot/ir/VDD.current.csv
+	awk -F, -v OFS=, 'NR == 1 || $$1 != "TopMetal2" || $$7 + 0 == 0 || done { print; next } { $$7 = 1.0; done = 1; print }' \
+	  $(RUN)/ir/VDD.current.csv > $(POWER_BAD)/hot/ir/VDD.current.csv
+	$(call power_bad_run,hot,$(LIMITS),^TopMetal2 .* FAIL,a TopMetal2 segment at 1 A)

@@ -241,101 +241,85 @@ def group_by_array(entries, arrays):
     return members, lost
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Supply current density against the technology LEF's DCCURRENTDENSITY.")
-    parser.add_argument("--ir-dir", required=True, help="folder with NET.current.csv from analyze_power_grid -em_outfile (amperes)")
-    parser.add_argument("--odb", required=True, help="database the drop analysis ran on, for strap widths and via cuts")
-    parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
-    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--scale", type=float, default=1.25, help="factor on the analysed currents")
-    parser.add_argument("--limit", type=float, default=0.70, help="allowed share of the DC limit")
-    parser.add_argument("--threads", type=int, default=4)
-    options = parser.parse_args()
+def measure(segments, shapes, arrays, lef, scale):
+    """Worst density of each net, layer and kind, with counts, unmatched segments and idle via arrays."""
+    routing, cut_between, limits = read_limits(lef)
+    level = {name: number for number, name in enumerate(routing)}
 
-    try:
-        for path in (options.odb, options.lef):
-            if not os.path.exists(path):
-                raise Unmeasurable(f"no file {path}")
-        routing, cut_between, limits = read_limits(options.lef)
-        level = {name: number for number, name in enumerate(routing)}
-        segments = {net: read_segments(os.path.join(options.ir_dir, f"{net}.current.csv")) for net in options.nets}
-        shapes, arrays = read_geometry(options.odb, options.nets, options.threads)
+    # worst[(net, layer, kind)] = (ratio, current mA, width um or cuts, start, end)
+    worst = {}
+    counts = defaultdict(int)
+    unmatched = []
+    idle = {}
 
-        # worst[(net, layer, kind)] = (ratio, current mA, width um or cuts, start, end)
-        worst = {}
-        counts = defaultdict(int)
-        unmatched = []
-        idle = {}
+    def record(key, ratio, current, size, start, end):
+        counts[key] += 1
+        if key not in worst or ratio > worst[key][0]:
+            worst[key] = (ratio, current, size, start, end)
 
-        def record(key, ratio, current, size, start, end):
-            counts[key] += 1
-            if key not in worst or ratio > worst[key][0]:
-                worst[key] = (ratio, current, size, start, end)
+    for net, rows in segments.items():
+        indexes = {}
+        pads = {}
+        vias = defaultdict(list)
+        for layer0, x0, y0, layer1, x1, y1, current in rows:
+            start, end = (x0, y0), (x1, y1)
+            milliamps = current * scale * 1e3
+            if layer0 != layer1:
+                if level.get(layer0, -9) > level.get(layer1, -9):
+                    layer0, layer1, start, end = layer1, layer0, end, start
+                if (layer0, layer1) not in cut_between:
+                    raise Unmeasurable(f"{net}: segment from {layer0} to {layer1} crosses no single cut layer")
+                vias[(layer0, layer1)].append((start, end, milliamps))
+                continue
+            if layer0 not in limits:
+                raise Unmeasurable(f"{layer0} has no DCCURRENTDENSITY in {lef}")
+            if layer0 not in indexes:
+                indexes[layer0] = LayerIndex(shapes.get((net, layer0), []))
+            index = indexes[layer0]
+            at_start, at_end = index.containing(*start), index.containing(*end)
+            both = [entry for entry in at_start if entry in at_end]
+            straps = [box for box, kind in both if kind == "strap"]
+            if straps:
+                kind, width = "strap", min(across(box, start, end) for box in straps)
+                if layer0 not in pads:
+                    pads[layer0] = LayerIndex([(box, "pad") for (name, lower, upper), found in arrays.items()
+                                               if name == net and layer0 in (lower, upper) for box, _ in found])
+                if any(entry in pads[layer0].containing(*end) for entry in pads[layer0].containing(*start)):
+                    kind = "pad"
+            elif both:
+                kind, width = both[0][1], min(across(box, start, end) for box, _ in both)
+            elif at_start and at_end:
+                touched = at_start + at_end
+                kind = next((kind for _, kind in touched if kind != "strap"), "strap")
+                width = min(across(box, start, end) for box, _ in touched)
+            else:
+                unmatched.append(f"{net} {layer0} ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})")
+                continue
+            density = milliamps / width
+            record((net, layer0, kind), density / limits[layer0], milliamps, width, start, end)
 
-        for net, rows in segments.items():
-            indexes = {}
-            pads = {}
-            vias = defaultdict(list)
-            for layer0, x0, y0, layer1, x1, y1, current in rows:
-                start, end = (x0, y0), (x1, y1)
-                milliamps = current * options.scale * 1e3
-                if layer0 != layer1:
-                    if level.get(layer0, -9) > level.get(layer1, -9):
-                        layer0, layer1, start, end = layer1, layer0, end, start
-                    if (layer0, layer1) not in cut_between:
-                        raise Unmeasurable(f"{net}: segment from {layer0} to {layer1} crosses no single cut layer")
-                    vias[(layer0, layer1)].append((start, end, milliamps))
+        for (lower, upper), entries in vias.items():
+            cut_layer = cut_between[(lower, upper)]
+            if cut_layer not in limits:
+                raise Unmeasurable(f"{cut_layer} has no DCCURRENTDENSITY in {lef}")
+            found = arrays.get((net, lower, upper), [])
+            members, lost = group_by_array(entries, found)
+            for start, end in lost:
+                unmatched.append(f"{net} {cut_layer} segment ({start[0]:g}, {start[1]:g}) to ({end[0]:g}, {end[1]:g}) near no via array")
+            idle[(net, cut_layer)] = len(found) - len(members)
+            for number, group in members.items():
+                box, cut_count = found[number]
+                if cut_count == 0:
+                    unmatched.append(f"{net} {cut_layer} via array at ({box[0]:g}, {box[1]:g}) has no cut")
                     continue
-                if layer0 not in limits:
-                    raise Unmeasurable(f"{layer0} has no DCCURRENTDENSITY in {options.lef}")
-                if layer0 not in indexes:
-                    indexes[layer0] = LayerIndex(shapes.get((net, layer0), []))
-                index = indexes[layer0]
-                at_start, at_end = index.containing(*start), index.containing(*end)
-                both = [entry for entry in at_start if entry in at_end]
-                straps = [box for box, kind in both if kind == "strap"]
-                if straps:
-                    kind, width = "strap", min(across(box, start, end) for box in straps)
-                    if layer0 not in pads:
-                        pads[layer0] = LayerIndex([(box, "pad") for (name, lower, upper), found in arrays.items()
-                                                   if name == net and layer0 in (lower, upper) for box, _ in found])
-                    if any(entry in pads[layer0].containing(*end) for entry in pads[layer0].containing(*start)):
-                        kind = "pad"
-                elif both:
-                    kind, width = both[0][1], min(across(box, start, end) for box, _ in both)
-                elif at_start and at_end:
-                    touched = at_start + at_end
-                    kind = next((kind for _, kind in touched if kind != "strap"), "strap")
-                    width = min(across(box, start, end) for box, _ in touched)
-                else:
-                    unmatched.append(f"{net} {layer0} ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})")
-                    continue
-                density = milliamps / width
-                record((net, layer0, kind), density / limits[layer0], milliamps, width, start, end)
+                milliamps = sum(entry[2] for entry in group)
+                record((net, cut_layer, "via"), milliamps / cut_count / limits[cut_layer], milliamps, cut_count,
+                       (box[0], box[1]), (box[2], box[3]))
+    return limits, worst, counts, unmatched, idle
 
-            for (lower, upper), entries in vias.items():
-                cut_layer = cut_between[(lower, upper)]
-                if cut_layer not in limits:
-                    raise Unmeasurable(f"{cut_layer} has no DCCURRENTDENSITY in {options.lef}")
-                found = arrays.get((net, lower, upper), [])
-                members, lost = group_by_array(entries, found)
-                for start, end in lost:
-                    unmatched.append(f"{net} {cut_layer} segment ({start[0]:g}, {start[1]:g}) to ({end[0]:g}, {end[1]:g}) near no via array")
-                idle[(net, cut_layer)] = len(found) - len(members)
-                for number, group in members.items():
-                    box, cut_count = found[number]
-                    if cut_count == 0:
-                        unmatched.append(f"{net} {cut_layer} via array at ({box[0]:g}, {box[1]:g}) has no cut")
-                        continue
-                    milliamps = sum(entry[2] for entry in group)
-                    record((net, cut_layer, "via"), milliamps / cut_count / limits[cut_layer], milliamps, cut_count,
-                           (box[0], box[1]), (box[2], box[3]))
-    except Unmeasurable as error:
-        print(f"FAIL: {error}")
-        print("current_density: cannot measure")
-        return 1
 
-    print(f"current_density: {', '.join(options.nets)} from {options.ir_dir}, widths and cuts from {options.odb}")
+def print_density(options, limits, worst, counts, unmatched, idle):
+    """Table of the worst items and a verdict line for each layer; returns the number of failures."""
     print(f"currents scaled by {options.scale:g}; limit {100 * options.limit:.0f}% of DCCURRENTDENSITY AVERAGE "
           f"in {options.lef} (mA per um of width on metals, mA per cut on vias)")
     print()
@@ -377,8 +361,36 @@ def main():
     ratio, key = max(judged)
     verdict = "PASS" if ratio <= options.limit and not failures else "FAIL"
     print(f"overall    worst {100 * ratio:6.1f}% of the DC limit ({key[0]} {key[1]}), limit {100 * options.limit:.0f}%  {verdict}")
-    print(f"current_density: {verdict}")
-    return 1 if failures or verdict == "FAIL" else 0
+    return failures + (verdict == "FAIL")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Supply current density against the technology LEF's DCCURRENTDENSITY.")
+    parser.add_argument("--ir-dir", required=True, help="folder with NET.current.csv from analyze_power_grid -em_outfile (amperes)")
+    parser.add_argument("--odb", required=True, help="database the drop analysis ran on, for strap widths and via cuts")
+    parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--scale", type=float, default=1.25, help="factor on the analysed currents")
+    parser.add_argument("--limit", type=float, default=0.70, help="allowed share of the DC limit")
+    parser.add_argument("--threads", type=int, default=4)
+    options = parser.parse_args()
+
+    try:
+        for path in (options.odb, options.lef):
+            if not os.path.exists(path):
+                raise Unmeasurable(f"no file {path}")
+        segments = {net: read_segments(os.path.join(options.ir_dir, f"{net}.current.csv")) for net in options.nets}
+        shapes, arrays = read_geometry(options.odb, options.nets, options.threads)
+        measured = measure(segments, shapes, arrays, options.lef, options.scale)
+    except Unmeasurable as error:
+        print(f"FAIL: {error}")
+        print("current_density: cannot measure")
+        return 1
+
+    print(f"current_density: {', '.join(options.nets)} from {options.ir_dir}, widths and cuts from {options.odb}")
+    failures = print_density(options, *measured)
+    print(f"current_density: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
