@@ -22,7 +22,8 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 FLOW_HASH := $(FLOW_OUT)/.hash
 FLOW_FILES ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN_JSON) 2>/dev/null)
 
-FLOW_KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLOW_PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_KIT_LIB := $(FLOW_PLATFORM_DIR)/lib
 FLOW_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FLOW_MACRO_LIBS := $(FLOW_SRAM_LIB)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(FLOW_SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -104,7 +105,12 @@ $(FLOW_OUT)/5_2_eco.odb: $(FLOW_HASH)/eco
 	FLOW_PHASE=extract $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco.tcl > $(FLOW_LOGS)/5_2_eco_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_eco_extract.log; exit 1; }
 	FLOW_PHASE=repair $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco.tcl > $(FLOW_LOGS)/5_2_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1; }
 
+# The chip fills its own top metals and routes over the block there, so the
+# block's fill takes a run-time copy of the platform's rules without
+# TopMetal1 and TopMetal2.
 $(FLOW_OUT)/6_final.odb: $(FLOW_HASH)/final
+	$(PYTHON) -c 'import json,sys; rules = json.load(open(sys.argv[1])); [rules["layers"].pop(name) for name in ("TopMetal1", "TopMetal2")]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
+	  $(FLOW_PLATFORM_DIR)/fill.json $(FLOW_OUT)/fill_rules.json
 	$(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
 
 # Stream-out through KLayout. The technology file gets absolute LEF paths,
@@ -163,12 +169,49 @@ flow-clean:
 	rm -rf $(FLOW_OUT) $(FLOW_LOGS)
 
 # Hand-off views: GDS, abstract LEF, Liberty and SPEF for each corner, the
-# final netlist and the SDC as the tools read it
+# final netlist and each mode's SDC as the tools read it, from the final
+# database.
 FLOW_VIEWS ?= build/views
+FLOW_VIEWS_LOGS := $(FLOW_VIEWS)/logs
+FLOW_LIMITS ?= signoff/$(FLOW_DESIGN).limits.toml
+VIEWS_COMMITTED := views
+VIEWS_RUN = FLOW_OUT=$(FLOW_OUT) VIEW_OUT=$(FLOW_VIEWS) $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/views.tcl
+
+.PHONY: views-commit views-read views-abstract-bad
 views: $(FLOW_OUT)/final.gds
-	@mkdir -p $(FLOW_VIEWS)
+	@mkdir -p $(FLOW_VIEWS_LOGS)
+	ABSTRACT_DB=$(FLOW_OUT)/6_final.odb ABSTRACT_LIMITS=$(FLOW_LIMITS) ABSTRACT_OUT=$(FLOW_VIEWS)/$(FLOW_DESIGN).lef \
+	$(OPENROAD_RUN) scripts/abstract_lef.tcl > $(FLOW_VIEWS_LOGS)/abstract.log 2>&1 || { tail -20 $(FLOW_VIEWS_LOGS)/abstract.log; exit 1; }
+	@grep "^abstract_lef:" $(FLOW_VIEWS_LOGS)/abstract.log
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_OUT=$(FLOW_VIEWS) $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/views.tcl > $(FLOW_LOGS)/7_views_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views_$$corner.log; exit 1; }; \
+	  VIEW_CORNER=$$corner $(VIEWS_RUN) > $(FLOW_VIEWS_LOGS)/$$corner.log 2>&1 || { tail -20 $(FLOW_VIEWS_LOGS)/$$corner.log; exit 1; }; \
 	done
+	VIEW_CORNER=slow VIEW_MODE=shift $(VIEWS_RUN) > $(FLOW_VIEWS_LOGS)/shift.log 2>&1 || { tail -20 $(FLOW_VIEWS_LOGS)/shift.log; exit 1; }
 	cp $(FLOW_OUT)/final.gds $(FLOW_VIEWS)/$(FLOW_DESIGN).gds
-	cp constraints/*.sdc $(FLOW_VIEWS)/
+	@ls -l $(FLOW_VIEWS)
+
+# The abstract and the Liberty go into the repository; sign-off's rebuilt
+# check compares them with a new build.
+views-commit:
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(foreach corner,slow typ fast,$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(corner).lib) $(VIEWS_COMMITTED)/
+
+# The abstract must refuse a tap that is not on the block's own supply pins:
+# one VDD tap is moved by 10 um in a copy of the limits.
+views-abstract-bad:
+	@mkdir -p $(FLOW_VIEWS_LOGS)
+	sed 's/\["TopMetal2", 400.48, 7.74\]/["TopMetal2", 410.48, 7.74]/' $(FLOW_LIMITS) > $(FLOW_VIEWS)/moved_tap.limits.toml
+	@! cmp -s $(FLOW_LIMITS) $(FLOW_VIEWS)/moved_tap.limits.toml || { echo "the tap to move is not in $(FLOW_LIMITS)"; exit 1; }
+	ABSTRACT_DB=$(FLOW_OUT)/6_final.odb ABSTRACT_LIMITS=$(FLOW_VIEWS)/moved_tap.limits.toml ABSTRACT_OUT=$(FLOW_VIEWS)/moved_tap.lef \
+	$(OPENROAD_RUN) scripts/abstract_lef.tcl > $(FLOW_VIEWS_LOGS)/abstract_bad.log 2>&1; \
+	status=$$?; grep "abstract_lef: FAIL" $(FLOW_VIEWS_LOGS)/abstract_bad.log; \
+	if [ $$status -eq 0 ]; then echo "abstract_lef accepted a moved tap"; exit 1; fi; \
+	grep -q "VDD taps of the limits" $(FLOW_VIEWS_LOGS)/abstract_bad.log
+
+# Read-back of the built views in fresh OpenROAD and OpenSTA sessions
+views-read:
+	VIEWS_LEF=$(FLOW_VIEWS)/$(FLOW_DESIGN).lef VIEWS_LIBS="$(foreach corner,slow typ fast,$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(corner).lib)" \
+	VIEWS_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	openroad -no_init -exit -threads $(FLOW_THREADS) scripts/read_views.tcl
+	VIEWS_LIBS="$(foreach corner,slow typ fast,$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(corner).lib)" \
+	sta -no_splash -exit scripts/read_views.tcl
