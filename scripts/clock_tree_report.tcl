@@ -65,9 +65,10 @@ if {$spef ne ""} {
   }
   if {[llength $bare]} { give_up "[llength $bare] clock drivers without parasitics in $spef, such as [lrange $bare 0 2]" }
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $root/flow/lib/platform.tcl
+  set_layer_parasitics
   estimate_parasitics -placement
-  set parasitics "placement estimate (platform layer RC)"
+  set parasitics "placement estimate (project layer RC)"
 }
 
 set block [ord::get_db_block]

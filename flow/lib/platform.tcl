@@ -36,9 +36,31 @@ proc read_physical {macros} {
   }
 }
 
+# Layer RC of the placement, clock-tree and global-route estimates
+# scripts/layer_rc_fit.py fitted these to OpenRCX on the routed database of
+# the second whole run (commit 0559632, 5_route.odb with the SPEF that
+# eco.tcl extracts from it): least squares of each signal net's extracted
+# capacitance and resistance on its routed length by layer and its vias.
+# Units are kohm and pF per um and kohm per via. The platform's own values
+# had resistance up to 5.8 times too high, vias ten times too low and Metal5
+# capacitance at less than half, and read long nets a quarter light.
+# Nothing routes on Metal1 or the top metals, so they get no value.
 proc set_layer_parasitics {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
+  # Metal2 to Metal5, fitted at the rules' nominal corner
+  set_layer_rc -layer Metal2 -resistance 4.3845e-04 -capacitance 1.4573e-04
+  set_layer_rc -layer Metal3 -resistance 4.4043e-04 -capacitance 1.5855e-04
+  set_layer_rc -layer Metal4 -resistance 4.3776e-04 -capacitance 1.7726e-04
+  set_layer_rc -layer Metal5 -resistance 4.3995e-04 -capacitance 1.9151e-04
+
+  # Via1 to Via4, fitted (single cuts, 20 ohm in the technology LEF)
+  set_layer_rc -via Via1 -resistance 2.0084e-02
+  set_layer_rc -via Via2 -resistance 2.0066e-02
+  set_layer_rc -via Via3 -resistance 2.0037e-02
+  set_layer_rc -via Via4 -resistance 2.0113e-02
+
+  # Placement: the fitted layers weighted by their share of routed wire
+  set_wire_rc -signal -resistance 4.3929e-04 -capacitance 1.6843e-04
+  set_wire_rc -clock -resistance 4.3954e-04 -capacitance 1.5905e-04
 }
 
 # Signal layers
