@@ -31,10 +31,6 @@ module sram_port #(
   logic capture_clk;
 
   // Launch registers
-  // Units that send one request to several macros would otherwise get one
-  // shared set of control and address registers after synthesis merges the
-  // equal ones. They are kept, so each macro has its own at its pin row.
-  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_men <= 1'b0;
@@ -47,12 +43,8 @@ module sram_port #(
     end
   end
 
-  (* keep *)
   always_ff @(posedge clk) begin
     macro_addr <= req_addr;
-  end
-
-  always_ff @(posedge clk) begin
     macro_wdata <= req_wdata;
   end
 

@@ -67,7 +67,7 @@ module zc_cascade #(
   logic             mix_y_start;
   logic [15:0]      mix_value;
 
-  logic [3:0]       swap_shift_next;
+  logic [3:0]       swap_shift;
   logic [3:0][63:0] load_x;
   logic [3:0][63:0] load_y;
   logic [WORDS-1:0][63:0] x_state;
@@ -134,33 +134,33 @@ module zc_cascade #(
   );
 
   zc_halfband #(.HB_TAPS(HB_TAPS)) u_halfband_x (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .test_enable     (test_enable),
-    .in_start        (mix_x_start),
-    .in_value        (mix_value),
-    .decimation      (decimation),
-    .out_valid       (x_valid),
-    .out_i           (x_i),
-    .out_q           (x_q),
-    .swap_shift_next (swap_shift_next),
-    .swap_words      (load_x),
-    .state_words     (x_state)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_start    (mix_x_start),
+    .in_value    (mix_value),
+    .decimation  (decimation),
+    .out_valid   (x_valid),
+    .out_i       (x_i),
+    .out_q       (x_q),
+    .swap_shift  (swap_shift),
+    .swap_words  (load_x),
+    .state_words (x_state)
   );
 
   zc_halfband #(.HB_TAPS(HB_TAPS)) u_halfband_y (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .test_enable     (test_enable),
-    .in_start        (mix_y_start),
-    .in_value        (mix_value),
-    .decimation      (decimation),
-    .out_valid       (y_valid),
-    .out_i           (y_i),
-    .out_q           (y_q),
-    .swap_shift_next (swap_shift_next),
-    .swap_words      (load_y),
-    .state_words     (y_state)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .in_start    (mix_y_start),
+    .in_value    (mix_value),
+    .decimation  (decimation),
+    .out_valid   (y_valid),
+    .out_i       (y_i),
+    .out_q       (y_q),
+    .swap_shift  (swap_shift),
+    .swap_words  (load_y),
+    .state_words (y_state)
   );
 
   assign result_data = {y_q, y_i, x_q, x_i};
@@ -181,7 +181,7 @@ module zc_cascade #(
     .phase             (phase),
     .fw                (fw),
     .decimation        (decimation),
-    .swap_shift_next   (swap_shift_next),
+    .swap_shift        (swap_shift),
     .load_x            (load_x),
     .load_y            (load_y),
     .resume_valid      (resume_valid),

@@ -27,7 +27,7 @@ module zc_context_swap #(
   input  logic [31:0]                       fw,
   input  logic [2:0]                        decimation,
 
-  output logic [3:0]                        swap_shift_next,
+  output logic [3:0]                        swap_shift,
   output logic [3:0][63:0]                  load_x,
   output logic [3:0][63:0]                  load_y,
   output logic                              resume_valid,
@@ -45,9 +45,7 @@ module zc_context_swap #(
   localparam int WORDS = 3 * (HB_TAPS - 1) / 2;
 
   logic [63:0] context_valid;
-  logic        busy_next;
   logic [3:0]  step;
-  logic [3:0]  step_next;
   logic        save_active;
   logic        restore_active;
   logic [5:0]  save_target;
@@ -59,21 +57,6 @@ module zc_context_swap #(
 
   logic [31:0] stamp_saved;
   logic [31:0] phase_saved;
-
-  // Next step of the sequence
-  always_comb begin
-    busy_next = busy;
-    step_next = step;
-    if (start) begin
-      busy_next = 1'b1;
-      step_next = '0;
-    end else if (busy) begin
-      step_next = step + 4'd1;
-      if (step == (restore_active ? 4'd10 : 4'd6)) begin
-        busy_next = 1'b0;
-      end
-    end
-  end
 
   // Sequence, write and read requests on steps 0 to 7
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,14 +70,18 @@ module zc_context_swap #(
         else $error("context sequence started while one runs");
       assert (!(clear_contexts && busy))
         else $error("contexts cleared during a sequence");
-      busy <= busy_next;
-      step <= step_next;
       if (start) begin
+        busy <= 1'b1;
+        step <= '0;
         save_active <= save_enable;
         restore_active <= restore_enable;
-      end else if (busy && !busy_next) begin
-        save_active <= 1'b0;
-        restore_active <= 1'b0;
+      end else if (busy) begin
+        step <= step + 4'd1;
+        if (step == (restore_active ? 4'd10 : 4'd6)) begin
+          busy <= 1'b0;
+          save_active <= 1'b0;
+          restore_active <= 1'b0;
+        end
       end
     end
   end
@@ -121,15 +108,13 @@ module zc_context_swap #(
   // bank with LENGTH delay-line words shifts on every even step from
   // 8 - 2 * LENGTH to 10, so its outgoing words reach the head in the order
   // offset 3 to 0, and the read data of offset k, which enters at the tail on
-  // step 10 - 2k, has moved up k places after the last shift. The shifts
-  // are decoded from the next step, and each halfband registers its own copy
-  // beside its delay lines.
+  // step 10 - 2k, has moved up k places after the last shift.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     localparam int LENGTH = (WORDS - b + 3) / 4;
     localparam int HEAD = b + 4 * (LENGTH - 1);
     localparam int FIRST_SHIFT = 8 - 2 * LENGTH;
 
-    assign swap_shift_next[b] = busy_next && !step_next[0] && step_next >= 4'(FIRST_SHIFT) && step_next <= 4'd10;
+    assign swap_shift[b] = busy && !step[0] && step >= 4'(FIRST_SHIFT) && step <= 4'd10;
 
     always_comb begin
       if (int'(offset) < LENGTH) begin

@@ -22,7 +22,7 @@ module zc_halfband #(
   output logic [15:0]                       out_i,
   output logic [15:0]                       out_q,
 
-  input  logic [3:0]                        swap_shift_next,
+  input  logic [3:0]                        swap_shift,
   input  logic [3:0][63:0]                  swap_words,
   output logic [3*(HB_TAPS-1)/2-1:0][63:0]  state_words
 );
@@ -83,7 +83,6 @@ module zc_halfband #(
   logic               presum_load;
   logic               product_load;
   logic               sum_load;
-  logic [3:0]         swap_shift;
 
   logic signed [15:0] operand_input;
   logic [15:0]        held_i;
@@ -140,18 +139,6 @@ module zc_halfband #(
       product_load <= presum_load;
       sum_load <= product_load;
       out_valid <= timing[9] & (&decimation);
-    end
-  end
-
-  // Swap shifts, registered beside the delay lines that they select. The
-  // other polarization's halfband holds an equal register, which synthesis
-  // would merge with this one, so it is kept to stay by its own words.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      swap_shift <= '0;
-    end else begin
-      swap_shift <= swap_shift_next;
     end
   end
 

@@ -49,47 +49,37 @@ byte for byte, to the one sized from the netlist (same SHA-256), so every
 placed and routed result from commit 23e89f8 onwards already has this
 outline. The specification's outline section states the same figures.
 
-RTL change after the freeze
----------------------------
+RTL change tried after the freeze, and withdrawn
+------------------------------------------------
 
-The second whole sign-off run (``signoff_second.rst``) called for two
-changes to the frozen RTL.
+The second whole sign-off run's 13 setup misses start at the context
+swap's step counter and end on the Y delay-line words, through one shift
+decode that drives the word multiplexers and clock-gate enables of both
+halfbands, 1.8 mm apart. Its SRAM ``A_ADDR`` slew misses come from launch
+registers that synthesis had merged, so that one register drove the same
+pin of all eight context SRAMs. A change to the RTL registered the decode
+in each halfband from the sequence's next step and kept every macro's
+launch registers apart. Bench, coverage, mutants and the bench on the
+synthesized netlist passed with it.
 
-Its 13 setup misses at the slow corner all end on Y delay-line words
-(``u_context_swap.y_state[*]``) and start at ``u_context_swap.step[2]``.
-The swap-shift decode sat in one place and drove the word multiplexers and
-clock-gate enables of both halfbands, 1.8 mm apart across the SRAM columns.
-The context swap now decodes the shifts from the sequence's next step, and
-each halfband registers its own copy beside its delay lines, so the shifts
-reach the words in the same cycle as before. Its SRAM ``A_ADDR`` slew misses
-come from the eight context SRAMs, which get one request, so synthesis had
-merged their launch registers for address, ``A_MEN``, ``A_WEN`` and
-``A_REN`` into one set that drove all eight macros. Those registers, and the
-halfbands' shift registers, now carry ``keep``, which Yosys's merge of equal
-cells honours, so every macro has launch registers of its own.
+The flow then ran to global route on the changed RTL with everything else
+as in the second run. The Y state paths were gone, but the whole flat
+design is mapped again by ABC, which now built the 32-bit frame counter's
+incrementer as a chain of 30 ``nor2``/``inv`` stages (7.1 ns from its
+first register) and made the halfband output adder about 0.5 ns slower:
 
-In the synthesized netlist of the changed RTL every ``A_ADDR``, ``A_MEN``,
-``A_WEN`` and ``A_REN`` pin of the eleven macros is driven by a register
-that drives no other macro, and each halfband's shift registers reach only
-its own 576 delay-line flops and 9 clock gates. ``A_DIN`` was already
-unshared and is unchanged. The filterbank SRAMs' two top address bits and the
-unused data bits of the filterbank and schedule words stay tied to constants.
+==============================  ======================  ======================
+Global route, slow corner       Frozen RTL (second run) Changed RTL
+==============================  ======================  ======================
+Worst setup slack               -0.411 ns               -0.879 ns
+Setup TNS                       -9.67 ns                -61.1 ns
+Worst endpoints                 Y state words           ``frame_count[31]``,
+                                                        ``result_data[*]``
+Overflow                        0                       0
+==============================  ======================  ======================
 
-======================================  ================  ================
-Synthesized netlist                     Frozen RTL        Changed RTL
-======================================  ================  ================
-Registers                               8,015             8,103
-Logic cells (buffers and ties aside)    46,831            47,023
-Cells                                   107,578           107,345
-Chip area, macros included (um2)        2,218,417         2,223,374
-Launch registers shared by macros       11 (8 macros)     0
-======================================  ================  ================
-
-The 88 added registers are 77 launch registers and 7 capture enables of the
-context SRAMs (which had also been merged) and 4 shift registers. With this
-RTL, sign-off's function group passes: bench, coverage, and mutants (27 of
-30 and 18 of 20, the same survivors as before). So do the model tests, the
-four-state reset simulation of the RTL and the bench on the synthesized
-netlist (gatesim's 12 runs from three random starts and from all ones).
-Equivalence, the final-netlist half of gatesim and the timing and slew
-figures need a routed database of this RTL, which has not been built yet.
+The change is withdrawn and the RTL stays as frozen. The two faults it
+addressed are taken up in the flow: the layer RC of the estimates now
+follows the extraction, so that global-route repair buffers the detoured
+shift nets, and every SRAM's address and control pins get a buffer of
+their own at the pin row after placement.
