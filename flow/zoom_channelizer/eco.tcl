@@ -9,6 +9,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
+source [file join [file dirname [info script]] .. lib route.tcl]
+source [file join [file dirname [info script]] .. lib clock_trim.tcl]
 
 set phase [expr {[info exists ::env(FLOW_PHASE)] ? $::env(FLOW_PHASE) : "extract"}]
 set spef_base $::env(FLOW_OUT)/5_2_eco
@@ -21,11 +23,32 @@ set_signal_layers
 if {$phase eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef_base.spef
+
+  # Corner SPEFs
+  # Sign-off extracts once at the rules' nominal corner and scales every
+  # capacitance by 1.12 at the slow corner and 0.88 at the fast one through
+  # the SPEF's C_UNIT. Read at nominal, the slow corner came out 0.7 ns
+  # better here than at sign-off in the second whole run.
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set in [open $spef_base.spef]
+    set out [open ${spef_base}_$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        puts $out "*C_UNIT $scale PF"
+        break
+      }
+      puts $out $line
+    }
+    if {[eof $in]} { error "no C_UNIT line in $spef_base.spef" }
+    fcopy $in $out
+    close $in
+    close $out
+  }
   exit
 }
 
 foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $spef_base.spef
+  read_spef -corner $corner ${spef_base}_$corner.spef
 }
 puts "ECO: before repair"
 report_worst_slack -max -digits 3
@@ -43,6 +66,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Clock branches that the extracted tree shows early take delay buffers
+# first, so that setup and hold repair see the trimmed tree.
+trim_early_clock_branches 0.15 0.09 1
 # Slew and capacitance first: the routed design has weak gates that drive
 # nets detoured round the macros (a nand3_1 on 1.8 mm of wire from channel
 # E1 to E2, 4.8 ns of slew, in the first routed run), which only buffering
@@ -84,19 +111,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: wires removed from $touched nets"
-detailed_route -output_drc $::env(FLOW_OUT)/5_2_eco_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $::env(FLOW_DRT_ITERATIONS) -verbose 1
-
-# Antennas from the routed wires, the routed design's included: diodes, then
-# the router again, at most three rounds
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_route -output_drc $::env(FLOW_OUT)/5_2_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $::env(FLOW_DRT_ITERATIONS) -verbose 1
-  incr rounds
-}
-puts "ECO: antenna rounds $rounds"
+route_with_antenna_rounds $::env(FLOW_OUT)/5_2_eco_drc.rpt 3
 
 # Filler last, as the stock flow places it after routing, so that diodes
 # find room

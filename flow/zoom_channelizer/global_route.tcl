@@ -68,7 +68,9 @@ detailed_placement
 global_route -end_incremental
 
 # Antennas, with the guides mended after each round of diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# A margin of 30 covers the detours of detailed routing: at 10 the routed
+# design came out with 21 violating nets.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement
 
 save_stage 5_1_global_route

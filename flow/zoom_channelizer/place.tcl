@@ -36,6 +36,40 @@ if {$start ne "global"} {
 repair_tie_fanout -separation 5.0 -max_fanout 8 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5.0 -max_fanout 8 sg13g2_tiehi/L_HI
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# SRAM pin drivers
+# Synthesis merges equal launch registers, so the context SRAMs share the
+# registers that drive their address and control pins, and the nets shared
+# by the two SRAMs of a face-to-face pair broke the macros' input slew limit. Every address and control pin on a net
+# shared with another macro gets a sg13g2_buf_4 of its own in front of its
+# pin row. The buffers are kept out of later repair, which would merge them.
+set block [ord::get_db_block]
+set pin_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^A_(ADDR\[[0-9]+\]|MEN|WEN|REN)$} $pin]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set macros 0
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} { incr macros }
+    }
+    if {$macros < 2} continue
+    lassign [$iterm getAvgXY] found x y
+    set index [llength $pin_buffers]
+    insert_buffer -load_pins [list "[$inst getName]/$pin"] -buffer_cell sg13g2_buf_4 \
+      -buffer_name sram_pin_buffer_$index -net_name sram_pin_net_$index \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend pin_buffers [[[$iterm getNet] getFirstOutput] getInst]
+  }
+}
+global_connect
+foreach buffer $pin_buffers { $buffer setDoNotTouch 1 }
+puts "SRAM pin drivers: [llength $pin_buffers]"
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
+source [file join [file dirname [info script]] .. lib route.tcl]
 
 load_stage $::env(FLOW_OUT)/5_1_global_route.odb
 set ::clock_tree_built 1
@@ -15,11 +16,9 @@ check_placement
 
 # Detailed routing
 # The marker file is written every iteration, so a run that stalls can be
-# read while it goes on. FLOW_DRT_ITERATIONS bounds the run.
-set iterations [expr {[info exists ::env(FLOW_DRT_ITERATIONS)] ? $::env(FLOW_DRT_ITERATIONS) : 64}]
-detailed_route -output_drc $::env(FLOW_OUT)/5_route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $iterations -verbose 1
-check_antennas
+# read while it goes on. FLOW_DRT_ITERATIONS bounds the run. The antenna
+# rounds run here too, so that the ECO starts from clean wires.
+route_with_antenna_rounds $::env(FLOW_OUT)/5_route_drc.rpt 2
 
 save_stage 5_route
 
