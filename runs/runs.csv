@@ -19,3 +19,5 @@ route_taps_grt,2026-12-21,bffd5a8,global_route,-0.445,-11.86,-0.035,0,,,
 route_taps,2026-12-21,bffd5a8,detailed_route (extracted with OpenRCX before the ECO),-1.523,-54.891,-0.118,0,0,,
 signoff_first,2026-12-21,5cf93ae,signoff (whole run; hold is the shift mode's),-1.050,-14.57,-1.710,,0,1110050,
 signoff_second,2026-12-22,0559632,signoff (whole run),-0.591,-2.257,0.015,0,0,1117400,
+rtl_change_grt,2026-12-22,40c9d2a,global_route (changed RTL withdrawn in 1463dfe),-0.879,-61.135,0.030,0,,,60
+floorplan_gap_grt,2026-12-22,uncommitted,global_route (macro gaps at two halos; not kept),-0.591,-13.728,0.030,0,,,

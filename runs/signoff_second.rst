@@ -83,8 +83,10 @@ shift       fast             hold               +0.015      as in ``func``
 ==========  ===============  =================  ==========  ====================================================================
 
 Thirteen of 17,695 endpoints miss setup in ``func`` at the slow corner,
-by 2.257 ns in all, every one a Y state register of the context swap. The
-path is the one of the first run: the swap step's decode in the spine, a
+by 2.257 ns in all: six Y state registers of the context swap and two
+write-data registers of ``u_ctx0`` behind the swap step's decode, three Y
+halfband registers launched from ``y_state[433]`` and two Y halfband
+clock-gate enables. The worst path is the one of the first run: the swap step's decode in the spine, a
 ``nand3_1`` next-state gate in channel E1 beside ``u_ctx4`` and
 ``u_ctx5``, and its register in E2 below the schedule SRAM, with both
 macros spanning the whole east column between them. Global routing gives
