@@ -42,7 +42,9 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # registers that drive their address and control pins, and the nets shared
 # by the two SRAMs of a face-to-face pair broke the macros' input slew limit. Every address and control pin on a net
 # shared with another macro gets a sg13g2_buf_4 of its own in front of its
-# pin row. The buffers are kept out of later repair, which would merge them.
+# pin row. They are not marked dont_touch, because hold repair then fails
+# on the shared net (RSZ-3009); the address paths have nanoseconds of setup
+# slack, so no later repair takes them out.
 set block [ord::get_db_block]
 set pin_buffers {}
 foreach inst [$block getInsts] {
@@ -66,7 +68,6 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-foreach buffer $pin_buffers { $buffer setDoNotTouch 1 }
 puts "SRAM pin drivers: [llength $pin_buffers]"
 detailed_placement
 
