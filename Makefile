@@ -14,6 +14,7 @@ include tb/bench.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
+include tests/bist/bist.mk
 
 .PHONY: all ci lock check-design signoff-function signoff-early signoff views clean
 
@@ -35,12 +36,13 @@ signoff-early: ci-flow
 # the same results. Every step runs, and the target fails if any of them did.
 FINAL_ODB := build/zoom_channelizer/6_final.odb
 SIGNOFF_OUT := build/signoff/zoom_channelizer
-OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-clock own-current own-utilization
+OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-clock own-current own-power own-bist own-utilization
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# the figures. The hand-off views are built first, since sign-off holds the
+# committed abstract and Liberty to them.
 SIGNOFF_ARGS ?=
-signoff: final
+signoff: final views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; \
@@ -62,6 +64,13 @@ own-clock:
 
 own-current:
 	$(MAKE) --no-print-directory current-density ODB=$(FINAL_ODB) IR_DIR=$(SIGNOFF_OUT)/ir
+
+own-bist: own-scan
+	$(MAKE) --no-print-directory bist-sim NETLIST=build/scan/zoom_channelizer_6_final.v
+	$(MAKE) --no-print-directory bist-sim-fault NETLIST=build/scan/zoom_channelizer_6_final.v
+
+own-power:
+	$(MAKE) --no-print-directory power-report RUN=$(SIGNOFF_OUT) ODB=$(FINAL_ODB)
 
 own-utilization:
 	$(MAKE) --no-print-directory utilization-check ODB=build/zoom_channelizer/2_floorplan.odb

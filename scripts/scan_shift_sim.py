@@ -22,6 +22,8 @@ EXTRA_BITS = 100
 # A latency is only taken as measured when at least this many bits agree
 MIN_MATCH = 64
 PATTERN_DEPTH = 65536
+# With SDF, scan_out moves this long after the clock at least (tree and clock-to-Q)
+SDF_MIN_OUT_DELAY_NS = 0.5
 
 # Non-inverting and inverting single-input cells that a chain may pass
 PASS_CELLS = (re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$"), "A", "X", 0)
@@ -89,6 +91,138 @@ def sram_model_files(macros, sram_dir):
             raise SystemExit(f"FAIL: no behavioural core known for macro {macro}")
     files += [sram_dir / core for core in sorted(cores)]
     return files
+
+
+# Back-annotation
+
+def plain_instance_names(netlist_path, target, cells):
+    """Writes a copy of the netlist whose escaped instance names are plain identifiers."""
+    # Icarus reads every dot of an SDF path as a level of hierarchy, even an
+    # escaped one, so a flat instance named u_ctx0.u_macro cannot be
+    # annotated. Instances are renamed in a copy, and the SDF with them.
+    text = Path(netlist_path).read_text()
+    taken = set(re.findall(r"(?<![\\\w$])[A-Za-z_][\w$]*", text))
+    names = {}
+
+    def rename(match):
+        cell, name = match.group(2), match.group(3)
+        if cell not in cells:
+            return match.group(0)
+        plain = "i_" + re.sub(r"\W", "_", name)
+        while plain in taken:
+            plain += "_"
+        taken.add(plain)
+        names[name] = plain
+        return f"{match.group(1)}{cell} {plain}{match.group(4)}"
+
+    text = re.sub(r"(?m)^(\s*)([A-Za-z_]\w*)\s+\\(\S+)(\s+\()", rename, text)
+    target.write_text(text)
+    return names
+
+
+def plain_sdf(source, target, names, keep):
+    """Writes a copy of the SDF with the renamed instances, cut to the pins in keep; returns counts."""
+    # Icarus finds every SDF path by a linear search of the 65,000 instances
+    # of the flat top, about 140 a second, so the whole file would take an
+    # hour to annotate. Only the cells and nets that a scan bit or a shift
+    # clock passes are kept: with SCE high nothing else reaches a scan flop.
+    kept_instances = {instance for instance, _ in keep}
+
+    def unescape(name):
+        return re.sub(r"\\(.)", r"\1", name)
+
+    def plain_path(path, has_pin):
+        parts = re.split(r"(?<!\\)\.", path) if has_pin else [path]
+        if has_pin and len(parts) == 1:
+            return path, None
+        instance = ".".join(parts[:-1]) if has_pin else parts[0]
+        original = unescape(instance)
+        if original in names:
+            instance = names[original]
+        elif "\\" in instance:
+            raise SystemExit(f"FAIL: SDF instance {original} not found in the netlist")
+        return (f"{instance}.{parts[-1]}" if has_pin else instance), (original, unescape(parts[-1]) if has_pin else None)
+
+    counts = {"cells": 0, "cells kept": 0, "nets": 0, "nets kept": 0, "timing checks dropped": 0}
+    typical = False
+    block = []
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if not typical and re.search(r"\([-0-9.]+:[-0-9.]+:[-0-9.]+\)", line):
+                typical = True
+            match = re.match(r"(\s*\(INTERCONNECT )(\S+) (\S+)(.*)", line, flags=re.S)
+            if match:
+                counts["nets"] += 1
+                driver, _ = plain_path(match.group(2), True)
+                load, original = plain_path(match.group(3), True)
+                port = match.group(3) if original is None else None
+                if (port and port.startswith("scan_out[")) or original in keep:
+                    counts["nets kept"] += 1
+                    line = f"{match.group(1)}{driver} {load}{match.group(4)}"
+                    (block.append if block else writer.write)(line)
+                continue
+            if line.strip() == "(CELL":
+                block = [line]
+                continue
+            if block:
+                block.append(line)
+                if line.rstrip() != " )":
+                    continue
+                text = "".join(block)
+                block = []
+                instance = re.search(r"\(INSTANCE\s*([^)]*)\)", text).group(1).strip()
+                if not instance:
+                    writer.write(text)
+                    continue
+                counts["cells"] += 1
+                renamed, _ = plain_path(instance, False)
+                if unescape(instance) in kept_instances:
+                    counts["cells kept"] += 1
+                    text = text.replace(f"(INSTANCE {instance})", f"(INSTANCE {renamed})")
+                    # Icarus checks no timing and warns at every TIMINGCHECK
+                    text, removed = re.subn(r"(?m)^  \(TIMINGCHECK\n(?:   .*\n)*?  \)\n", "", text)
+                    counts["timing checks dropped"] += removed
+                    writer.write(text)
+                continue
+            # The header's voltage and temperature have no typical value either
+            if re.match(r"\s*\((VOLTAGE|TEMPERATURE) ", line):
+                line = re.sub(r"\(([A-Z]+) ([-0-9.]+)::([-0-9.]+)\)", r"(\1 \2:\2:\3)", line)
+            writer.write(line)
+    # Icarus takes the typical value of each triplet and leaves a delay of
+    # (min::max) at zero without a word.
+    if not typical:
+        raise SystemExit(f"FAIL: {source} has no typical delays (write it with write_sdf -include_typ)")
+    return counts
+
+
+def shift_path_pins(graph, chains):
+    """Input pins that a scan bit or a shift clock passes, as (instance, pin)."""
+    pins = set()
+    stack = [graph.find(f"scan_out[{index}]") for index in CHAIN_CLOCKS]
+    for chain in chains.values():
+        for flop in chain["flops"]:
+            for pin in ("SCD", "CLK"):
+                pins.add((flop, pin))
+                stack.append(graph.pin_net(flop, pin))
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        driver = graph.driver.get(net)
+        if driver is None or driver[0] != "cell":
+            continue
+        _, name, pin = driver
+        cell = graph.cells[name][0]
+        single = single_input_cell(cell)
+        if single and pin == single[1]:
+            pins.add((name, single[0]))
+            stack.append(graph.pin_net(name, single[0]))
+        elif cell in CLOCK_GATES and pin == "GCLK":
+            pins.add((name, "CLK"))
+            stack.append(graph.pin_net(name, "CLK"))
+    return pins
 
 
 def port_directions(files):
@@ -511,11 +645,31 @@ def write_pattern(path, indices, bits, edges):
             handle.write(format(word, f"0{width}b") + "\n")
 
 
-def run_simulation(netlist_path, macros, patterns, out_dir, kit, timeout, q_delay_ns):
+def run_simulation(netlist_path, macros, patterns, out_dir, kit, timeout, q_delay_ns, sdf=None, periods=None,
+                   keep=None):
     out_dir.mkdir(parents=True, exist_ok=True)
-    models = out_dir / "sg13g2_stdcell_qdelay.v"
-    patched_cell_models(kit["cells"], models, q_delay_ns)
     plusargs = []
+    options = ["-DFUNCTIONAL"]
+    if sdf:
+        # The kit's own models carry the specify paths that the SDF sets, and
+        # the SRAM models keep theirs outside FUNCTIONAL.
+        models = kit["cells"]
+        options = ["-gspecify", "-ginterconnect"]
+        cells = set(port_directions([kit["cells"]] + sram_model_files(macros, kit["sram"])))
+        plain_netlist = out_dir / "netlist_plain.v"
+        names = plain_instance_names(netlist_path, plain_netlist, cells)
+        annotation = out_dir / "annotation.sdf"
+        counts = plain_sdf(sdf, annotation, names, keep)
+        print(f"SDF {sdf}: {counts['cells kept']} of {counts['cells']} cells and {counts['nets kept']} of "
+              f"{counts['nets']} nets on the shift paths kept, {len(names)} instances renamed, "
+              f"{counts['timing checks dropped']} timing-check blocks dropped")
+        netlist_path = plain_netlist
+        plusargs.append(f"+sdf={annotation}")
+    else:
+        models = out_dir / "sg13g2_stdcell_qdelay.v"
+        patched_cell_models(kit["cells"], models, q_delay_ns)
+    if periods:
+        plusargs += [f"+sample_period_ns={periods[0]}", f"+fabric_period_ns={periods[1]}"]
     for domain, (edges, bits) in patterns.items():
         pattern_file = out_dir / f"{domain}_pattern.mem"
         write_pattern(pattern_file, DOMAIN_CHAINS[domain], bits, edges)
@@ -525,7 +679,7 @@ def run_simulation(netlist_path, macros, patterns, out_dir, kit, timeout, q_dela
             plusargs.append(f"+{domain}_edges=0")
 
     image = out_dir / "scan_shift.vvp"
-    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", str(image),
+    compile_command = ["iverilog", "-g2012", *options, "-s", "scan_shift_tb", "-o", str(image),
                        str(BENCH), str(netlist_path), str(models), str(kit["primitives"])]
     compile_command += [str(path) for path in sram_model_files(macros, kit["sram"])]
     (out_dir / "compile.cmd").write_text(" ".join(compile_command) + "\n")
@@ -546,6 +700,18 @@ def run_simulation(netlist_path, macros, patterns, out_dir, kit, timeout, q_dela
     text = (out_dir / "run.log").read_text()
     if result.returncode != 0 or "SCAN SHIFT DONE" not in text:
         return None, f"simulation did not finish (exit {result.returncode}); see {out_dir / 'run.log'}"
+
+    if sdf:
+        sdf_messages = [line for line in text.splitlines() if line.startswith("SDF ")]
+        if sdf_messages:
+            return None, f"{len(sdf_messages)} SDF messages, first: {sdf_messages[0]}"
+        match = re.search(r"SCAN OUT DELAY sample ([0-9.]+) fabric ([0-9.]+)", text)
+        if not match:
+            return None, "no scan_out delay reported"
+        delays = [float(match.group(1)), float(match.group(2))]
+        print(f"scan_out after the clock edge: up to {delays[0]:.3f} ns (clk_sample), {delays[1]:.3f} ns (clk_fabric)")
+        if min(delays) < SDF_MIN_OUT_DELAY_NS:
+            return None, f"annotated delays not seen: scan_out follows the clock by {min(delays):.3f} ns"
 
     observed = {domain: {} for domain in DOMAIN_CHAINS}
     for line in text.splitlines():
@@ -579,6 +745,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600, help="simulation limit in seconds")
     parser.add_argument("--q-delay-ns", type=float, default=0.1, help="delay on every register output")
+    parser.add_argument("--sdf", help="SDF of the netlist, written by OpenSTA with -include_typ")
+    parser.add_argument("--periods-ns", type=float, nargs=2, metavar=("SAMPLE", "FABRIC"),
+                        help="shift clock periods (default 40 and 52)")
     arguments = parser.parse_args()
 
     netlist_path = Path(os.path.abspath(arguments.netlist))
@@ -617,8 +786,11 @@ def main():
 
             patterns = domain_patterns(chains, arguments.seed)
             if patterns:
+                if arguments.sdf and not Path(arguments.sdf).is_file():
+                    raise SystemExit(f"FAIL: SDF {arguments.sdf} not found")
+                keep = shift_path_pins(graph, chains) if arguments.sdf else None
                 observed, error = run_simulation(netlist_path, macros, patterns, out_dir, kit, arguments.timeout,
-                                                 arguments.q_delay_ns)
+                                                 arguments.q_delay_ns, arguments.sdf, arguments.periods_ns, keep)
                 if error:
                     failures.append(error)
 

@@ -2,6 +2,7 @@
 #   make scan-netlist ODB=build/zoom_channelizer/6_final.odb
 #   make scan-sim NETLIST=build/scan/zoom_channelizer_6_final.v
 #   make reset-x-sim NETLIST=rtl
+#   make scan-sim-sdf NETLIST=build/scan/zoom_channelizer_6_final.v CORNER=slow
 # NETLIST for reset-x-sim is rtl (the sources of design.json), another
 # design.json, or a gate-level netlist.
 
@@ -53,3 +54,52 @@ reset-x-sim-bad:
 	status=$$?; grep -E "out_valid|passed" $(SCAN_DIR)/reset_lost.log; \
 	if [ $$status -eq 0 ]; then echo "reset_x_sim passed a register without reset"; exit 1; fi; \
 	grep -q "out_valid: FAIL" $(SCAN_DIR)/reset_lost.log
+
+# Scan shift with SDF
+# OpenSTA writes the SDF from the netlist, the corner's Liberty and sign-off's
+# extracted SPEF, which must come from the same database as the netlist.
+# Both domains shift at 25 MHz. The kit's fast SRAM views are characterized
+# at -55 C and its fast cells at -40 C, the nearest pair the kit has.
+CORNER ?= slow
+PARASITICS ?= build/signoff/zoom_channelizer/parasitics
+SCAN_SDF_DIR ?= $(SCAN_DIR)/sdf
+SDF_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SDF_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SDF_CELL_CORNER_slow := slow_1p08V_125C
+SDF_SRAM_CORNER_slow := slow_1p08V_125C
+SDF_CELL_CORNER_fast := fast_1p32V_m40C
+SDF_SRAM_CORNER_fast := fast_1p32V_m55C
+SDF_CELL_CORNER = $(SDF_CELL_CORNER_$(CORNER))
+SDF_SRAM_CORNER = $(SDF_SRAM_CORNER_$(CORNER))
+SDF_FILE = $(SCAN_SDF_DIR)/$(CORNER).sdf
+
+.PHONY: scan-sdf scan-sim-sdf scan-sim-sdf-bad
+
+scan-sdf:
+	@test -n "$(NETLIST)" || { echo "scan-sdf needs NETLIST=<gate-level Verilog>"; exit 1; }
+	@test -n "$(SDF_CELL_CORNER)" || { echo "CORNER must be slow or fast"; exit 1; }
+	@test -f $(PARASITICS)/$(SDF_CELL_CORNER).spef || { echo "no $(PARASITICS)/$(SDF_CELL_CORNER).spef"; exit 1; }
+	mkdir -p $(SCAN_SDF_DIR)
+	SDF_NETLIST=$(NETLIST) SDF_SPEF=$(PARASITICS)/$(SDF_CELL_CORNER).spef SDF_OUT=$(SDF_FILE) \
+	SDF_LIBERTY="$(SDF_CELL_LIB)/sg13g2_stdcell_$(SDF_CELL_CORNER).lib \
+	  $(SDF_SRAM_LIB)/RM_IHPSG13_1P_64x64_c2_bm_bist_$(SDF_SRAM_CORNER).lib \
+	  $(SDF_SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(SDF_SRAM_CORNER).lib" \
+	  sta -no_splash -threads 1 -exit tests/scan/write_sdf.tcl > $(SCAN_SDF_DIR)/$(CORNER)_sdf.log 2>&1 \
+	  || { tail -5 $(SCAN_SDF_DIR)/$(CORNER)_sdf.log; exit 1; }
+	@! grep -i -m5 "warning\|error" $(SCAN_SDF_DIR)/$(CORNER)_sdf.log || { echo "SDF not clean"; exit 1; }
+	@grep "unannotated drivers" $(SCAN_SDF_DIR)/$(CORNER)_sdf.log
+	@echo "wrote $(SDF_FILE)"
+
+scan-sim-sdf: scan-sdf
+	$(PYTHON) scripts/scan_shift_sim.py $(NETLIST) --sdf $(SDF_FILE) --periods-ns 40 40 --out $(SCAN_SDF_DIR)/$(CORNER)
+
+# Bad input: one scan-data net made 50 ns late, more than a shift period, so
+# that chain must fail in simulation while it still traces.
+scan-sim-sdf-bad: scan-sdf
+	awk '!done && /INTERCONNECT .*\.SCD / { gsub(/\([0-9.:]+\)/, "(50.0:50.0:50.0)"); print "late:", $$0 > "/dev/stderr"; done = 1 } { print }' \
+	  $(SDF_FILE) > $(SCAN_SDF_DIR)/$(CORNER)_late.sdf
+	$(PYTHON) scripts/scan_shift_sim.py $(NETLIST) --sdf $(SCAN_SDF_DIR)/$(CORNER)_late.sdf --periods-ns 40 40 \
+	  --out $(SCAN_SDF_DIR)/$(CORNER)_late > $(SCAN_SDF_DIR)/$(CORNER)_late.log 2>&1; \
+	status=$$?; grep "FAIL\|passed" $(SCAN_SDF_DIR)/$(CORNER)_late.log; \
+	if [ $$status -eq 0 ]; then echo "scan_shift_sim passed a late scan-data net"; exit 1; fi; \
+	grep -q -E "^chain [0-7] on clk_(sample|fabric): FAIL, [0-9]+ flops" $(SCAN_SDF_DIR)/$(CORNER)_late.log

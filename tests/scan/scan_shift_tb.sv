@@ -52,10 +52,18 @@ module scan_shift_tb;
   );
 
   // Shift clocks
-  // The two clocks run at different rates, so a bit that moves on the wrong
-  // clock shows up as a wrong length.
-  always #20 clk_sample = ~clk_sample;
-  always #26 clk_fabric = ~clk_fabric;
+  // By default the two clocks run at different rates, so a bit that moves on
+  // the wrong clock shows up as a wrong length.
+  realtime sample_period_ns = 40.0;
+  realtime fabric_period_ns = 52.0;
+
+  initial begin
+    void'($value$plusargs("sample_period_ns=%f", sample_period_ns));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
+  end
+
+  always #(sample_period_ns / 2.0) clk_sample = ~clk_sample;
+  always #(fabric_period_ns / 2.0) clk_fabric = ~clk_fabric;
 
   logic [6:0] sample_pattern [DEPTH];
   logic [0:0] fabric_pattern [DEPTH];
@@ -66,6 +74,36 @@ module scan_shift_tb;
   logic released = 1'b0;
   logic sample_done = 1'b0;
   logic fabric_done = 1'b0;
+
+  // Back-annotation
+  // The script checks that the annotated delays took effect: scan_out must
+  // change some time after the rising clock edge, not in the same step.
+  string sdf_file;
+  realtime sample_rise = 0.0;
+  realtime fabric_rise = 0.0;
+  realtime sample_delay = 0.0;
+  realtime fabric_delay = 0.0;
+
+  initial begin
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut);
+    end
+  end
+
+  always @(posedge clk_sample) sample_rise = $realtime;
+  always @(posedge clk_fabric) fabric_rise = $realtime;
+
+  always @(scan_out[6:0]) begin
+    if (released && $realtime - sample_rise > sample_delay) begin
+      sample_delay = $realtime - sample_rise;
+    end
+  end
+
+  always @(scan_out[7]) begin
+    if (released && $realtime - fabric_rise > fabric_delay) begin
+      fabric_delay = $realtime - fabric_rise;
+    end
+  end
 
   initial begin
     if (!$value$plusargs("sample_edges=%d", sample_edges) || !$value$plusargs("fabric_edges=%d", fabric_edges)) begin
@@ -114,6 +152,7 @@ module scan_shift_tb;
 
   initial begin
     wait (sample_done && fabric_done);
+    $display("SCAN OUT DELAY sample %0.3f fabric %0.3f", sample_delay, fabric_delay);
     $display("SCAN SHIFT DONE");
     $finish;
   end
