@@ -169,3 +169,21 @@ Scan shift with SDF, netlist       ``build/scan/sdf``                          `
 SRAM BIST, netlist                 ``build/bist``                              ``make bist-sim``
 Drop and current density report    ``build/checks/power``                      ``make power-report``
 =================================  ==========================================  =====================
+
+The timing models are written by OpenROAD's ``write_timing_model``, one
+corner in a session of its own, because with several corners loaded the
+fast model took the slow corner's clock-to-output. Each session extracts
+the final database with OpenRCX and the kit's rules, scales the
+capacitance by 1.12 at slow and 0.88 at fast as sign-off does, and reads
+the functional SDC with the tree built, so the port arcs follow the final
+parasitics and the budgets above. The models carry no on-chip variation
+derate, and the scan ports have no arcs, since the functional mode holds
+scan off.
+
+The abstract obstructs Metal1 to Metal5 over the whole block and every
+shape of the block's own TopMetal1 and TopMetal2 (ring, straps and taps).
+The block fills only Metal1 to Metal5, so the chip can route over it on
+TopMetal1 between the vertical straps and on TopMetal2 between the
+horizontal ones: with a strap of each net every 74 um, 27 um channels
+remain between neighbouring straps on both layers. The chip's own fill of
+the top metals must keep out of the taps.
