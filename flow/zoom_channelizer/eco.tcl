@@ -114,7 +114,9 @@ puts "ECO: wires removed from $touched nets"
 route_with_antenna_rounds $::env(FLOW_OUT)/5_2_eco_drc.rpt 3
 
 # Filler last, as the stock flow places it after routing, so that diodes
-# find room
+# find room. An antenna round has placed filler already, so it is taken out
+# first.
+remove_fillers
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
