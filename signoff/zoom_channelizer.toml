@@ -124,3 +124,21 @@ reason = "the AHB-Lite bus reset, released synchronously to clk_fabric by the sy
 # 10,000 cells leaves them out too
 [decks]
 extra_rules = false
+
+# hand-off views: make views builds them from the final database, and make
+# views-commit copies the abstract and the timing models into views/
+[[rebuilt]]
+built = "build/views/zoom_channelizer.lef"
+committed = "views/zoom_channelizer.lef"
+
+[[rebuilt]]
+built = "build/views/zoom_channelizer_slow.lib"
+committed = "views/zoom_channelizer_slow.lib"
+
+[[rebuilt]]
+built = "build/views/zoom_channelizer_typ.lib"
+committed = "views/zoom_channelizer_typ.lib"
+
+[[rebuilt]]
+built = "build/views/zoom_channelizer_fast.lib"
+committed = "views/zoom_channelizer_fast.lib"
