@@ -31,7 +31,7 @@ FLOW_MACRO_LIBS := $(FLOW_SRAM_LIB)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_12
 export FLOW_OUT FLOW_THREADS FLOW_SDC FLOW_CELL_AREA FLOW_DRT_ITERATIONS
 OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place-global place cts global-route route eco final views ci-flow floorplan-check floorplan-check-bad flow-clean FORCE
+.PHONY: synth floorplan place-global place cts global-route route eco eco-extracted final views ci-flow floorplan-check floorplan-check-bad flow-clean FORCE
 
 # Content stamps
 # A stage reruns when the content of its inputs changes, not their dates. Each
@@ -68,7 +68,10 @@ $(FLOW_HASH)/route: $(FLOW_OUT)/5_1_global_route.odb FORCE
 $(FLOW_HASH)/eco: $(FLOW_OUT)/5_route.odb FORCE
 	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/eco.tcl constraints/*.sdc,$(FLOW_SDC) $(FLOW_DRT_ITERATIONS))
 
-$(FLOW_HASH)/final: $(FLOW_OUT)/5_2_eco.odb FORCE
+$(FLOW_HASH)/eco-extracted: $(FLOW_OUT)/5_2_eco.odb FORCE
+	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/eco_extracted.tcl constraints/*.sdc,$(FLOW_SDC) $(FLOW_DRT_ITERATIONS))
+
+$(FLOW_HASH)/final: $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/final.tcl,)
 
 # Stages
@@ -104,6 +107,13 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_HASH)/route
 $(FLOW_OUT)/5_2_eco.odb: $(FLOW_HASH)/eco
 	FLOW_PHASE=extract $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco.tcl > $(FLOW_LOGS)/5_2_eco_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_eco_extract.log; exit 1; }
 	FLOW_PHASE=repair $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco.tcl > $(FLOW_LOGS)/5_2_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_eco.log; exit 1; }
+
+# Second ECO round on the extraction of the first one's routed result; the
+# check session extracts the result again and reports on it.
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_HASH)/eco-extracted
+	FLOW_PHASE=extract $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco_extracted.tcl > $(FLOW_LOGS)/5_3_eco_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_eco_extract.log; exit 1; }
+	FLOW_PHASE=repair $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco_extracted.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
+	FLOW_PHASE=check $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco_extracted.tcl > $(FLOW_LOGS)/5_3_eco_check.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_eco_check.log; exit 1; }
 
 # The chip fills its own top metals and routes over the block there, so the
 # block's fill takes a run-time copy of the platform's rules without
@@ -146,6 +156,7 @@ cts: $(FLOW_OUT)/4_cts.odb
 global-route: $(FLOW_OUT)/5_1_global_route.odb
 route: $(FLOW_OUT)/5_route.odb
 eco: $(FLOW_OUT)/5_2_eco.odb
+eco-extracted: $(FLOW_OUT)/5_3_eco.odb
 final: $(FLOW_OUT)/final.gds
 
 # CI: synthesis, floorplan and global placement, then the floorplan targets
