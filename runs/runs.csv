@@ -23,3 +23,4 @@ rtl_change_grt,2026-12-22,40c9d2a,global_route (changed RTL withdrawn in 1463dfe
 floorplan_gap_grt,2026-12-22,uncommitted,global_route (macro gaps at two halos; not kept),-0.591,-13.728,0.030,0,,,
 signoff_third,2026-12-22,980e667,signoff (whole run; flow of a14268e),-0.674,-7.885,0.016,0,0,1114900,
 eco_round2,2026-12-22,uncommitted,eco (second round on its own extraction; own STA; not signed off),0.053,0.000,-0.005,0,0,,
+release_1_0,2026-12-22,05528ed,signoff --release (flow of a14268e; not signed off),-0.674,-7.885,0.016,0,0,1114900,
