@@ -47,7 +47,8 @@ reading of the plan.
        of the delay cells (second whole sign-off run, ``signoff_second``:
        hold +0.135 ns slow, +0.064 ns typical and +0.015 ns fast in both
        modes, closest at ``u_pfb_hist_x`` ``A_WEN``, with 1,827 hold delay
-       cells of 29,834 um2; the first run had +0.001 ns fast with 1,611)
+       cells of 29,834 um2; the first run had +0.001 ns fast with 1,611; release 1.0 run, ``release_1_0``: hold +0.016 ns, and
+       SRAM clock lead 0.044 ns at ``u_ctx2``)
    * - R4
      - The filterbank's 5.5k cells need 86,000 to 103,000 um2 against
        117,700 um2 in a 150 um channel, and with 40 um halos only
@@ -59,7 +60,9 @@ reading of the plan.
        (run ``place_hb7``: no overflow, W2 and E2 full, the other channels
        lightly used; the channel-tap route, ``route_taps``, has no overflow
        and its congestion picture shows W2, E2 and the spine over 90% on
-       Metal2 and Metal3)
+       Metal2 and Metal3; the floorplan with back-to-back macros at two halos and
+       the height given to the pin-side channels, ``floorplan_gap``, read
+       -0.591 ns against -0.411 at global route and was not kept)
    * - R5
      - A schedule write has raised its request when the sample reset
        falls, and the bus stalls for the whole reset. Or the fabric reset
@@ -80,7 +83,10 @@ reading of the plan.
      - ``rst_fabric_n`` is the AHB-Lite bus reset, released synchronously.
        The slave uses it directly and its release is timed like an input.
      - bench ``fabric_reset`` (a write and a read in the first cycle after
-       the release)
+       the release); the removal check at the fabric registers is timed
+       from the fabric clock's mean arrival, with the hold exception kept
+       only into the sample domain's reset synchronizer (``constraints``,
+       timed in ``release_1_0``)
    * - R7
      - Stop and BIST start written back to back reach the sample domain a
        few cycles apart, and ``A_MEN`` is high in the cycle before
