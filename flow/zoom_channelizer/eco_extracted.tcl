@@ -18,6 +18,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
 source [file join [file dirname [info script]] .. lib route.tcl]
+source [file join [file dirname [info script]] .. lib clock_trim.tcl]
 
 set phase [expr {[info exists ::env(FLOW_PHASE)] ? $::env(FLOW_PHASE) : "extract"}]
 
@@ -160,6 +161,244 @@ proc drive_shared_macro_pins {} {
   puts "Shared SRAM pins given a driver: $index"
 }
 
+# Nets over the capacitance or slew limit on the extracted parasitics.
+# Every output of the kit's cells has the library's default limit of 0.3 pF,
+# whatever its drive, so a stronger driver alone mends no capacitance miss:
+# the net itself has to be split. In the third whole run the Y-state
+# registers' Q nets across the east column carried 0.36 pF after the first
+# round, and repair_design, which buffers on its own Steiner estimate, left
+# them (runs/eco_round2.rst). A split alone was tried first: the buffer half
+# way between driver and loads left the weak driver (a nand3_1) on the
+# detoured half of the wire, 0.236 pF at 3.18 ns of slew, and the worst
+# setup path lost 0.15 ns.
+#
+# So each net over a limit at slow gets, by its kind:
+# - driven by an SRAM output (A_DOUT, limit 0.06 pF): a sg13g2_buf_2 at the
+#   pin, driving every load;
+# - over the capacitance limit: a sg13g2_buf_8 half way between the driver
+#   and the centroid of its far loads (beyond half the farthest one's
+#   distance), driving those, so the wire splits about in two;
+# - and then, for every net of a cell: a sg13g2_buf_8 at the driver, driving
+#   the rest, so that the long wire hangs on a strong driver.
+
+# Nets over a limit: net name -> {driver-dbITerm over-capacitance}
+proc overloaded_nets {} {
+  set nets {}
+  set lines 0
+  foreach check {-max_capacitance -max_slew} {
+    set text [capture report_check_types $check -violators -no_line_splits -corner slow]
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name]} continue
+      incr lines
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [sta::is_clock $pin]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set over_capacitance [expr {$check eq "-max_capacitance"}]
+      if {[dict exists $nets [$net getName]]} {
+        set over_capacitance [expr {$over_capacitance || [lindex [dict get $nets [$net getName]] 1]}]
+      }
+      dict set nets [$net getName] [list $driver $over_capacitance]
+    }
+  }
+  puts "Overloaded nets at slow: [dict size $nets] from $lines violation lines"
+  return $nets
+}
+
+proc split_overloaded_nets {} {
+  set block [ord::get_db_block]
+  set counts {macro 0 split 0 driver 0}
+  set index 0
+  dict for {net_name entry} [overloaded_nets] {
+    lassign $entry driver over_capacitance
+    set net [$block findNet $net_name]
+    lassign [$driver getAvgXY] found dx dy
+    set at_driver [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]]
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_2 -location $at_driver \
+        -buffer_name sram_out_buffer_$index -net_name sram_out_net_$index
+      puts "SRAM output $net_name: buffer at the pin"
+      dict incr counts macro
+      incr index
+      continue
+    }
+    if {$over_capacitance} {
+      set loads {}
+      set farthest 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        set farthest [expr {max($farthest, $distance)}]
+        lappend loads [list $iterm $x $y $distance]
+      }
+      set far {}
+      set sx 0
+      set sy 0
+      foreach load $loads {
+        lassign $load iterm x y distance
+        if {2 * $distance < $farthest} continue
+        lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        incr sx $x
+        incr sy $y
+      }
+      if {[llength $far]} {
+        set x [ord::dbu_to_microns [expr {($dx + $sx / [llength $far]) / 2}]]
+        set y [ord::dbu_to_microns [expr {($dy + $sy / [llength $far]) / 2}]]
+        puts [format "Split %s: %d of %d loads, farthest %.0f um, buffer at %.1f %.1f" \
+          $net_name [llength $far] [llength $loads] [ord::dbu_to_microns $farthest] $x $y]
+        insert_buffer -load_pins $far -buffer_cell sg13g2_buf_8 \
+          -buffer_name split_eco_buffer_$index -net_name split_eco_net_$index -location [list $x $y]
+        dict incr counts split
+        incr index
+      }
+    }
+    puts "Driver buffer on $net_name at [[$driver getInst] getName]"
+    insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_8 -location $at_driver \
+      -buffer_name drive_eco_buffer_$index -net_name drive_eco_net_$index
+    dict incr counts driver
+    incr index
+  }
+  puts "Overloaded nets: [dict get $counts macro] SRAM outputs buffered, [dict get $counts split] nets split, [dict get $counts driver] driver buffers"
+}
+
+# Skew over every clk_sample sink, on the extracted tree. The first round's
+# trim moves whole branches whose mean is early, and the release run's own
+# clock check still read 0.765 ns from the earliest sink to the latest,
+# against 0.6. On this stage's extraction the spread is 2.114 to 2.917 ns
+# (with the 5% late derate): two thirds of the sinks lie within 0.2 ns of
+# the earliest, and the late tail is the Y-state registers of the halfband's
+# gated trees behind the leaf repeaters of the tree stage, each fed over
+# 310 to 570 um by a leaf buffer that drives nothing else. The tail is
+# pulled in by taking that series buffer out, so that its parent drives the
+# repeater, and the sinks still earlier than the new latest by more than
+# target ns then get delay.
+
+# Latency of every clk_sample sink at the slow corner, {iterm ns} pairs
+proc clock_sample_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {"clk_sample" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    set latency [clock_pin_latency $pin]
+    if {$latency eq ""} continue
+    lappend sinks [list [sta::sta_to_db_pin $pin] $latency]
+  }
+  return $sinks
+}
+
+# Takes out the series leaf buffer ahead of each leaf repeater whose sinks
+# arrive later than the earliest sink plus target, and returns the sinks'
+# latencies with that buffer's delay taken off the ones behind it.
+proc bypass_repeater_leaf_buffers {sinks target} {
+  set block [ord::get_db_block]
+  set earliest [tcl::mathfunc::min {*}[lmap entry $sinks {lindex $entry 1}]]
+  set latency_of {}
+  foreach entry $sinks { dict set latency_of [lindex $entry 0] [lindex $entry 1] }
+  set remove {}
+  set shift {}
+  foreach inst [$block getInsts] {
+    if {![string match leaf_repeater_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$input getITerms]] != 2} continue
+    set leaf [[$input getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    set latest 0.0
+    set behind {}
+    foreach iterm [$output getITerms] {
+      if {[dict exists $latency_of $iterm]} {
+        set latest [expr {max($latest, [dict get $latency_of $iterm])}]
+        lappend behind $iterm
+      }
+    }
+    if {$latest <= $earliest + $target} continue
+    set delay [expr {[get_property [get_pins [$leaf getName]/X] arrival_max_rise] \
+      - [get_property [get_pins [$leaf getName]/A] arrival_max_rise]}]
+    puts [format "Repeater bypass: %s ahead of %s, %d sinks to %.3f ns, %.3f ns off" \
+      [$leaf getName] [$inst getName] [llength $behind] $latest $delay]
+    lappend remove [$leaf getName]
+    foreach iterm $behind { dict set shift $iterm $delay }
+  }
+  set adjusted {}
+  foreach entry $sinks {
+    lassign $entry iterm latency
+    if {[dict exists $shift $iterm]} { set latency [expr {$latency - [dict get $shift $iterm]}] }
+    lappend adjusted [list $iterm $latency]
+  }
+  # remove_buffers stops in the incremental global route here (GRT-0703),
+  # so the repeater is moved onto the leaf buffer's input net by hand, and
+  # the leaf buffer and its net are deleted. That input net lost its wires
+  # for the reroute.
+  set block [ord::get_db_block]
+  foreach name $remove {
+    set leaf [$block findInst $name]
+    set parent [[$leaf findITerm A] getNet]
+    set old [[$leaf findITerm X] getNet]
+    foreach iterm [$old getITerms] {
+      if {[$iterm getInst] eq $leaf} continue
+      $iterm disconnect
+      $iterm connect $parent
+    }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $old
+    lappend ::eco_reroute_nets [$parent getName]
+  }
+  puts "Repeater bypass: [llength $remove] leaf buffers taken out"
+  return $adjusted
+}
+
+# Each sink earlier than the latest by more than target ns is delayed: the
+# early sinks of one tree net share a chain of sg13g2_buf_4 at their
+# centroid, one buffer per step ns that the earliest of them lacks.
+proc trim_early_sinks {sinks target step} {
+  set latest [tcl::mathfunc::max {*}[lmap entry $sinks {lindex $entry 1}]]
+  set earliest [tcl::mathfunc::min {*}[lmap entry $sinks {lindex $entry 1}]]
+  puts [format "Sink trim: %d clk_sample sinks, %.3f to %.3f ns, skew %.3f ns" \
+    [llength $sinks] $earliest $latest [expr {$latest - $earliest}]]
+  set bound [expr {$latest - $target}]
+  set groups {}
+  foreach entry $sinks {
+    lassign $entry iterm latency
+    if {$latency >= $bound} continue
+    dict lappend groups [[$iterm getNet] getName] [list $iterm $latency]
+  }
+  puts [format "Sink trim: %d sinks before %.3f ns on %d tree nets" \
+    [tcl::mathop::+ 0 {*}[lmap {net members} $groups {llength $members}]] $bound [dict size $groups]]
+  set index 0
+  dict for {net_name members} $groups {
+    set early [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+    set stages [expr {int(ceil(($bound - $early) / $step))}]
+    set sx 0
+    set sy 0
+    set load {}
+    foreach member $members {
+      set iterm [lindex $member 0]
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+      lappend load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set x [ord::dbu_to_microns [expr {$sx / [llength $members]}]]
+    set y [ord::dbu_to_microns [expr {$sy / [llength $members]}]]
+    puts [format "Sink trim: %s, %d sinks from %.3f ns, %d buffers" $net_name [llength $members] $early $stages]
+    # insert_buffer may add a number to the name it is given, so the next
+    # stage's load is found as the new driver of the first sink.
+    set first [lindex $load 0]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -load_pins $load -buffer_cell sg13g2_buf_4 \
+        -buffer_name clkbuf_sink_trim_$index -net_name clk_sink_trim_$index -location [list $x $y]
+      set buffer [[[[sta::sta_to_db_pin [get_pins $first]] getNet] getFirstOutput] getInst]
+      set load [list "[$buffer getName]/A"]
+      set first [lindex $load 0]
+      incr index
+    }
+  }
+  puts "Sink trim: $index buffers"
+}
+
 set spef_base $::env(FLOW_OUT)/5_3_eco
 
 if {$phase eq "extract"} {
@@ -196,15 +435,26 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+set ::eco_reroute_nets {}
 
+# Skew: late tail first, then the early sinks, both from the latencies
+# measured before either change. The bypass takes the repeaters whose sinks
+# lie over 0.57 ns (with the 5% late derate) after the earliest. The trim
+# aims at 0.53 ns (0.505 ns without the derate): at 0.57 the own clock
+# check read 0.600 ns against 0.6, since the far-sink buffers below made
+# the latest Y-state register 0.06 ns later than predicted.
+set sinks [clock_sample_sinks]
+set sinks [bypass_repeater_leaf_buffers $sinks 0.57]
+trim_early_sinks $sinks 0.53 0.09
 buffer_far_clock_sinks 150.0
 drive_shared_macro_pins
+split_overloaded_nets
 
 # Slew and capacitance on the extracted nets, then setup by sizing and pin
 # swaps, then hold (see eco.tcl for why setup takes no new buffers here)
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_passes 20 -skip_buffer_removal -sequence "sizeup,swap"
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -231,6 +481,13 @@ foreach inst [$block getInsts] {
       odb::dbWire_destroy [$net getWire]
       incr touched
     }
+  }
+}
+foreach name $::eco_reroute_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
   }
 }
 puts "ECO round 2: wires removed from $touched nets"
