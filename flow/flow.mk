@@ -31,7 +31,7 @@ FLOW_MACRO_LIBS := $(FLOW_SRAM_LIB)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_12
 export FLOW_OUT FLOW_THREADS FLOW_SDC FLOW_CELL_AREA FLOW_DRT_ITERATIONS
 OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place-global place cts global-route route eco eco-extracted final views ci-flow floorplan-check floorplan-check-bad flow-clean FORCE
+.PHONY: synth floorplan place-global place cts global-route route eco eco-extracted eco-last final views ci-flow floorplan-check floorplan-check-bad flow-clean FORCE
 
 # Content stamps
 # A stage reruns when the content of its inputs changes, not their dates. Each
@@ -71,7 +71,10 @@ $(FLOW_HASH)/eco: $(FLOW_OUT)/5_route.odb FORCE
 $(FLOW_HASH)/eco-extracted: $(FLOW_OUT)/5_2_eco.odb FORCE
 	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/eco_extracted.tcl constraints/*.sdc,$(FLOW_SDC) $(FLOW_DRT_ITERATIONS))
 
-$(FLOW_HASH)/final: $(FLOW_OUT)/5_3_eco.odb FORCE
+$(FLOW_HASH)/eco-last: $(FLOW_OUT)/5_3_eco.odb FORCE
+	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/eco_extracted.tcl $(FLOW_BLOCK_DIR)/eco_last.tcl constraints/*.sdc,$(FLOW_SDC) $(FLOW_DRT_ITERATIONS))
+
+$(FLOW_HASH)/final: $(FLOW_OUT)/5_4_eco.odb FORCE
 	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(FLOW_BLOCK_DIR)/final.tcl,)
 
 # Stages
@@ -115,6 +118,12 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_HASH)/eco-extracted
 	FLOW_PHASE=repair $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco_extracted.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
 	FLOW_PHASE=check $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco_extracted.tcl > $(FLOW_LOGS)/5_3_eco_check.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_eco_check.log; exit 1; }
 
+# Last ECO on the check session's extraction of the second round's result:
+# the nets that its reroute left over a limit.
+$(FLOW_OUT)/5_4_eco.odb: $(FLOW_HASH)/eco-last
+	FLOW_PHASE=repair $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco_last.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }
+	FLOW_PHASE=check $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco_last.tcl > $(FLOW_LOGS)/5_4_eco_check.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_eco_check.log; exit 1; }
+
 # The chip fills its own top metals and routes over the block there, so the
 # block's fill takes a run-time copy of the platform's rules without
 # TopMetal1 and TopMetal2.
@@ -157,6 +166,7 @@ global-route: $(FLOW_OUT)/5_1_global_route.odb
 route: $(FLOW_OUT)/5_route.odb
 eco: $(FLOW_OUT)/5_2_eco.odb
 eco-extracted: $(FLOW_OUT)/5_3_eco.odb
+eco-last: $(FLOW_OUT)/5_4_eco.odb
 final: $(FLOW_OUT)/final.gds
 
 # CI: synthesis, floorplan and global placement, then the floorplan targets

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(FLOW_OUT)/5_3_eco.odb
+read_db $::env(FLOW_OUT)/5_4_eco.odb
 
 density_fill -rules $::env(FLOW_OUT)/fill_rules.json
 global_connect
