@@ -24,3 +24,5 @@ floorplan_gap_grt,2026-12-22,uncommitted,global_route (macro gaps at two halos; 
 signoff_third,2026-12-22,980e667,signoff (whole run; flow of a14268e),-0.674,-7.885,0.016,0,0,1114900,
 eco_round2,2026-12-22,uncommitted,eco (second round on its own extraction; own STA; not signed off),0.053,0.000,-0.005,0,0,,
 release_1_0,2026-12-22,05528ed,signoff --release (flow of a14268e; not signed off),-0.674,-7.885,0.016,0,0,1114900,
+eco_round2_rework,2026-12-22,187cf11,eco (second round reworked; version D of four; own extraction; not sign-off),0.006,0.000,0.025,0,0,,
+signoff_fourth,2026-12-22,187cf11,signoff --record (whole run; SIGNOFF OPEN on 3 capacitance misses),0.006,0.000,0.025,0,0,1120480,
