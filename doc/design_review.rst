@@ -50,7 +50,9 @@ reading of the plan.
        cells of 29,834 um2; the first run had +0.001 ns fast with 1,611; release 1.0 run, ``release_1_0``: hold +0.016 ns, and
        SRAM clock lead 0.044 ns at ``u_ctx2``; fourth whole run,
        ``signoff_fourth``: hold +0.143 ns slow, +0.083 typical and +0.025 fast
-       in both modes, SRAM clock lead 0.053 ns)
+       in both modes, SRAM clock lead 0.053 ns; release run on 773b672,
+       ``release_1_0_signed``, SIGNOFF PASS: hold +0.157 ns slow, +0.088
+       typical and +0.047 fast, SRAM clock lead 0.054 ns)
    * - R4
      - The filterbank's 5.5k cells need 86,000 to 103,000 um2 against
        117,700 um2 in a 150 um channel, and with 40 um halos only

@@ -4,8 +4,9 @@ Integration notes
 The zoom channelizer is placed as one flat hard block of 2,402.88 x
 1,523.34 um. Its signals use Metal1 to Metal5, and its only supply pins are
 six TopMetal2 taps per rail on its own ring. TopMetal1 and TopMetal2 inside
-the outline carry the block's grid. Figures below come from the fourth whole
-sign-off run (``runs/signoff_fourth.rst``, flow of commit 187cf11).
+the outline carry the block's grid. Figures below come from the release 1.0
+run on commit 773b672 (``runs/release_1_0_signed.rst``), which ended SIGNOFF
+PASS.
 
 Power grid
 ----------
@@ -54,17 +55,17 @@ limit from its taps inward, so the drop from the chip's supply to the taps
 belongs to the chip's own budget.
 
 The drop and current figures below come from sign-off's static drop
-analysis of the fourth whole run's database (flow of commit 187cf11), fed
-only at the six tap centres of each rail, and from ``make power-report``, which
+analysis of the release run's database (commit 773b672), fed only at
+the six tap centres of each rail, and from ``make power-report``, which
 scales that analysis by 1.25. The analysis is linear, so the drop and every
 current at 1.25 times the workload's power are 1.25 times the analysed ones.
 
 =====================================  ==============================  ===========================
 Figure                                 Measured                        Limit
 =====================================  ==============================  ===========================
-Workload power (typical corner)        103.9 mW, 86.58 mA a rail
+Workload power (typical corner)        103.9 mW, 86.59 mA a rail
 Static drop at the workload's power    VDD 4.49 mV, VSS 4.17 mV        1.6% (19.2 mV)
-Static drop at 1.25 x that power       VDD 0.468% (5.611 mV), VSS      2% (24 mV)
+Static drop at 1.25 x that power       VDD 0.468% (5.613 mV), VSS      2% (24 mV)
                                        0.434% (5.214 mV)
 Current of one tap at 1.25 x           15.2 to 21.4 mA                 (one sixth would be 18.0)
 Worst strap current density at 1.25 x  28.9% of the DC limit (rail)    70%
@@ -120,12 +121,12 @@ Scan (``shift``)  ``scan_in[6:0]``, ``scan_out[6:0]``         clk_sample    10.0
 Scan (``shift``)  ``scan_in[7]``, ``scan_out[7]``            clk_fabric    10.0 ns each way at 25 MHz
 ================  =========================================  ============  =========================
 
-In the fourth whole run the sample clock reaches the registers from 2.128
-to 2.717 ns at the slow corner with extracted parasitics, with a mean of
-2.256 ns, which is the arrival that the neighbours balance against. The
+In the release run the sample clock reaches the registers from 2.129 to
+2.717 ns at the slow corner with extracted parasitics, with a mean of
+2.257 ns, which is the arrival that the neighbours balance against. The
 insertion delay of 2.717 ns is within the 3.0 ns limit, the skew over
 every sink is 0.588 ns against 0.6 ns, and the SRAM clock pins lead the
-register mean by at most 0.053 ns against 0.2 ns. ``make clock-check``
+register mean by at most 0.054 ns against 0.2 ns. ``make clock-check``
 measures all three on the final database. The fabric clock has 0.187 ns
 of skew over its 182 registers (1.036 to 1.223 ns, mean 1.083 ns) and is
 asynchronous to the sample clock. Every crossing inside the block has its

@@ -1,5 +1,5 @@
 Second ECO round reworked: net splits, driver buffers and clock skew
-===================================================================
+====================================================================
 
 ``make eco-extracted`` (``flow/zoom_channelizer/eco_extracted.tcl``, landed
 with this record) on a flow rebuilt from synthesis on this machine with

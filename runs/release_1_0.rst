@@ -1,6 +1,9 @@
 Release 1.0 run
 ===============
 
+This first release run was superseded by the second, on commit 773b672,
+which ended SIGNOFF PASS (``release_1_0_signed.rst``).
+
 ``make signoff SIGNOFF_ARGS=--release FLOW_THREADS=14`` in a clean
 checkout of commit 05528ed, its ``build/`` linked to the third whole run's
 build folder (``signoff_third.rst``; flow of a14268e). The content stamps

@@ -26,3 +26,5 @@ eco_round2,2026-12-22,uncommitted,eco (second round on its own extraction; own S
 release_1_0,2026-12-22,05528ed,signoff --release (flow of a14268e; not signed off),-0.674,-7.885,0.016,0,0,1114900,
 eco_round2_rework,2026-12-22,187cf11,eco (second round reworked; version D of four; own extraction; not sign-off),0.006,0.000,0.025,0,0,,
 signoff_fourth,2026-12-22,187cf11,signoff --record (whole run; SIGNOFF OPEN on 3 capacitance misses),0.006,0.000,0.025,0,0,1120480,
+eco_last,2026-12-23,773b672,eco (last ECO on the second round's extraction; own extraction),0.045,0.000,0.051,0,0,,
+release_1_0_signed,2026-12-23,773b672,signoff --release (SIGNOFF PASS),0.045,0.000,0.047,0,0,1120735,

@@ -39,11 +39,11 @@ setup, ``func``, slow          +0.006 ns (``u_halfband_y.product[0][64]``)    -0
 setup, ``func``, typ / fast    +1.833 / +2.716 ns                             not changed
 hold, both modes               +0.143 slow, +0.083 typical, +0.025 fast       +0.016 fast
                                (``bist_addr[6]`` SCD)
-clock-pin slew, typical        90.4 ps (``u_ctx1.macro_wdata[56]``), 0 of      195.65 ps on 3 pins
+clock-pin slew, typical        90.4 ps (``u_ctx1.macro_wdata[56]``), 0 of     195.65 ps on 3 pins
                                8,015 over
 port skew, ``clk_sample``      0.251 ns slow (at most 0.5)
-electrical, slow               slew clean (``A_REN`` 0.589 ns against 0.595);  10 slew, 46 capacitance
-                               3 capacitance misses
+electrical, slow               slew clean (``A_REN`` 0.589 ns against         10 slew, 46 capacitance
+                               0.595); 3 capacitance misses
 electrical, typ / fast         clean (``A_ADDR[1]`` 0.403 / 0.324 ns)         ``A_BIST_MEN`` over
 antenna, drc, lvs, routing     clean; lvs compared 143,822 instances,         clean
                                66,007 nets, 212 ports
