@@ -3,7 +3,9 @@
 FLOW_DESIGN ?= zoom_channelizer
 FLOW_OUT ?= build/$(FLOW_DESIGN)
 FLOW_LOGS ?= $(FLOW_OUT)/logs
-FLOW_THREADS ?= 4
+# Runs repeat exactly only at a fixed thread count, and release 1.0 was
+# built at 14.
+FLOW_THREADS ?= 14
 FLOW_PARAMS ?= HB_TAPS=7
 FLOW_SYNTH_ARGS ?=
 FLOW_ABC_SCRIPT ?= area

@@ -125,4 +125,20 @@ without OCV. The resets, ``scan_enable`` and ``scan_mode`` are held static,
 so their paths are not timed, and the functional logic has no delays,
 which does not matter in shift. The bad input was run at the slow corner
 only. A run takes about 28 min, two thirds of it annotation. The release
-netlist has not been run yet.
+netlist was run at the slow corner; see below.
+
+Bad input on the release netlist
+--------------------------------
+
+``make scan-sim-sdf-bad NETLIST=build/scan/zoom_channelizer_6_final.v
+CORNER=slow`` on the release 1.0 netlist (the scan netlist of release 1.0's
+6_final.odb, commit 773b672's flow) with SDF from that run's slow SPEF. The
+first scan-data net of the SDF was now the one from ``access_address[1]``
+to ``host_wdata[28]``. Chain 5 failed and the other seven passed, so the
+target passed, in 33 min::
+
+  late: (INTERCONNECT access_address\[1\]\$_DFF_P_.Q host_wdata\[28\]\$_DFFE_PP_.SCD
+        (50.0:50.0:50.0) (50.0:50.0:50.0))
+  chain 5 on clk_sample: FAIL, 1119 flops, last u_cascade.u_context_swap.restore_active$_DFFE_PN0P_,
+    pattern not found at scan_out[5], 1219 bits checked, 0 X
+  7 passed, 1 failed
