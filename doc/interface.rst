@@ -124,6 +124,24 @@ the save of a stop), 1
 9 ``INPUT_DROP`` (sticky). ``COMMAND.CLEAR_STATUS`` clears the sticky bits
 and both counters.
 
+From release 1.1, ``STATUS`` also reports the output FIFO's occupancy. In
+release 1.0 these bits read 0.
+
+=====  ==============  ============================================================================
+Bits   Field           Contents
+=====  ==============  ============================================================================
+12:10  ``FIFO_LEVEL``  results queued in the output FIFO (0 to 4), in the cycle in which the sample
+                       domain takes the read
+15:13  ``FIFO_PEAK``   the highest ``FIFO_LEVEL`` since the last sample reset or
+                       ``COMMAND.CLEAR_STATUS``
+=====  ==============  ============================================================================
+
+``FIFO_PEAK`` counts every cycle's occupancy, not only those that were
+read, so a read never shows it below ``FIFO_LEVEL``. ``CLEAR_STATUS`` sets
+it to the level that the FIFO holds after the clear's own cycle: a result
+pushed in that cycle counts after the clear, as an overflow in that cycle
+counts in ``OVERFLOW_COUNT``. A sample reset clears it to 0 with the FIFO.
+
 ``BIST_RESULT`` bits: 0 ``u_pfb_hist_x``, 1 ``u_pfb_hist_y``, 2 to 9
 ``u_ctx0`` to ``u_ctx7``, 10 ``u_schedule``.
 

@@ -32,7 +32,9 @@ def source_files(target, kit, out_dir):
     models = out_dir / "sg13g2_stdcell_qdelay.v"
     patched_cell_models(kit["cells"], models)
     if target.endswith(".json"):
-        base = Path(target).parent
+        # Paths in a design description count from the project's root, as
+        # sign-off reads them, wherever the description itself lies.
+        base = ROOT
         design = json.loads(Path(target).read_text())
         files = [base / name for name in design["files"]]
         options = [f"-I{base / folder}" for folder in design.get("inc") or []]

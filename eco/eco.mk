@@ -1,0 +1,126 @@
+# Release 1.1: the frozen RTL and bench with eco/release_1_1.patch applied,
+# in a copy under build/, and that copy synthesized by the frozen script.
+ECO_NAME := release_1_1
+ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_DIR := build/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_OUT := $(ECO_DIR)/synth
+ECO_FLOW_OUT := $(ECO_DIR)/$(FLOW_DESIGN)
+ECO_CONFIG := signoff/zoom_channelizer_1_1.toml
+
+.PHONY: eco-source eco-synth
+
+# The copy is remade whenever the frozen files or the patch change; the
+# design description names the copy's files.
+$(ECO_SRC)/design.json: design.json $(ECO_PATCH) $(shell find rtl tb -type f)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(ECO_PATCH)
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SRC)
+
+eco-source: $(ECO_SRC)/design.json
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth FLOW_OUT=$(ECO_SYNTH_OUT) FLOW_DESIGN_JSON=$(ECO_SRC)/design.json
+
+# ECO stages on release 1.0's routed database
+# Each stage's stamp holds its inputs' content, as in the flow.
+ECO_START := $(FLOW_OUT)/5_4_eco.odb
+ECO_SCRIPT := $(FLOW_BLOCK_DIR)/eco_release_1_1.tcl
+ECO_HASH := $(ECO_FLOW_OUT)/.hash
+ECO_LOGS := $(ECO_FLOW_OUT)/logs
+ECO_RUN = FLOW_OUT=$(ECO_FLOW_OUT) ECO_START=$(ECO_START) $(OPENROAD_RUN) $(ECO_SCRIPT)
+
+.PHONY: eco-cells eco-route eco-check eco-final
+
+$(ECO_HASH)/cells: $(ECO_START) FORCE
+	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT) constraints/*.sdc,$(FLOW_SDC))
+
+$(ECO_HASH)/route: $(ECO_FLOW_OUT)/6_1_eco_cells.odb FORCE
+	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT),$(FLOW_DRT_ITERATIONS))
+
+$(ECO_HASH)/final: $(ECO_FLOW_OUT)/6_2_eco_route.odb FORCE
+	$(call flow_stamp,$< $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT),)
+
+$(ECO_FLOW_OUT)/6_1_eco_cells.odb: $(ECO_HASH)/cells
+	FLOW_PHASE=cells $(ECO_RUN) > $(ECO_LOGS)/6_1_eco_cells.log 2>&1 || { tail -20 $(ECO_LOGS)/6_1_eco_cells.log; exit 1; }
+	@grep "^ECO plan: [0-9]" $(ECO_LOGS)/6_1_eco_cells.log
+
+$(ECO_FLOW_OUT)/6_2_eco_route.odb: $(ECO_HASH)/route
+	FLOW_PHASE=route $(ECO_RUN) > $(ECO_LOGS)/6_2_eco_route.log 2>&1 || { tail -20 $(ECO_LOGS)/6_2_eco_route.log; exit 1; }
+
+$(ECO_FLOW_OUT)/6_final.odb: $(ECO_HASH)/final
+	$(PYTHON) -c 'import json,sys; rules = json.load(open(sys.argv[1])); [rules["layers"].pop(name) for name in ("TopMetal1", "TopMetal2")]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
+	  $(FLOW_PLATFORM_DIR)/fill.json $(ECO_FLOW_OUT)/fill_rules.json
+	FLOW_PHASE=final $(ECO_RUN) > $(ECO_LOGS)/6_final.log 2>&1 || { tail -20 $(ECO_LOGS)/6_final.log; exit 1; }
+
+# Stream-out as in the flow, from the ECO's own folder
+$(ECO_FLOW_OUT)/final.gds: $(ECO_FLOW_OUT)/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
+	  --output $(ECO_FLOW_OUT)/klayout.lyt --reference-dir $(abspath $(ECO_FLOW_OUT)) \
+	  --lef-files $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --map-files $(FLOW_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(ECO_FLOW_OUT)/6_final.def \
+	  -rd in_files="$(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(ECO_FLOW_OUT)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/6_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/6_gds.log; exit 1; }
+
+eco-cells: $(ECO_FLOW_OUT)/6_1_eco_cells.odb
+eco-route: $(ECO_FLOW_OUT)/6_2_eco_route.odb
+eco-final: $(ECO_FLOW_OUT)/final.gds
+
+eco-check: $(ECO_FLOW_OUT)/6_2_eco_route.odb
+	FLOW_OUT=$(ECO_FLOW_OUT) $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/eco_release_1_1_check.tcl > $(ECO_LOGS)/6_2_eco_check.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_2_eco_check.log; exit 1; }
+	@grep -E "^(worst slack|ECO check)" $(ECO_LOGS)/6_2_eco_check.log
+
+# Hand-off views of release 1.1, as make views writes release 1.0's, and the
+# copy of its abstract and Liberty that the repository keeps
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_VIEWS_COMMITTED := views/release_1_1
+ECO_VIEWS_RUN = FLOW_OUT=$(ECO_FLOW_OUT) VIEW_OUT=$(ECO_VIEWS) $(OPENROAD_RUN) $(FLOW_BLOCK_DIR)/views.tcl
+
+.PHONY: eco-views eco-views-commit eco-views-compare eco-signoff
+
+# Built again only when the GDS changes
+eco-views: $(ECO_VIEWS)/$(FLOW_DESIGN).gds
+
+$(ECO_VIEWS)/$(FLOW_DESIGN).gds: $(ECO_FLOW_OUT)/final.gds
+	@mkdir -p $(ECO_VIEWS)/logs
+	ABSTRACT_DB=$(ECO_FLOW_OUT)/6_final.odb ABSTRACT_LIMITS=$(FLOW_LIMITS) ABSTRACT_OUT=$(ECO_VIEWS)/$(FLOW_DESIGN).lef \
+	$(OPENROAD_RUN) scripts/abstract_lef.tcl > $(ECO_VIEWS)/logs/abstract.log 2>&1 || { tail -20 $(ECO_VIEWS)/logs/abstract.log; exit 1; }
+	@grep "^abstract_lef:" $(ECO_VIEWS)/logs/abstract.log
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(ECO_VIEWS_RUN) > $(ECO_VIEWS)/logs/$$corner.log 2>&1 || { tail -20 $(ECO_VIEWS)/logs/$$corner.log; exit 1; }; \
+	done
+	VIEW_CORNER=slow VIEW_MODE=shift $(ECO_VIEWS_RUN) > $(ECO_VIEWS)/logs/shift.log 2>&1 || { tail -20 $(ECO_VIEWS)/logs/shift.log; exit 1; }
+	cp $(ECO_FLOW_OUT)/final.gds $(ECO_VIEWS)/$(FLOW_DESIGN).gds
+
+eco-views-commit:
+	@mkdir -p $(ECO_VIEWS_COMMITTED)
+	cp $(ECO_VIEWS)/$(FLOW_DESIGN).lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/$(FLOW_DESIGN)_$(corner).lib) $(ECO_VIEWS_COMMITTED)/
+
+# Sign-off of release 1.1 and the own checks on its database. Utilization is
+# a property of the floorplan, which the ECO leaves as release 1.0 fixed it.
+ECO_OWN = FINAL_ODB=$(ECO_FLOW_OUT)/6_final.odb SIGNOFF_OUT=build/signoff/zoom_channelizer_1_1 SCAN_DIR=$(ECO_DIR)/scan \
+  CHECKS_OUT=$(ECO_DIR)/checks BIST_DIR=$(ECO_DIR)/bist OWN_RTL=$(ECO_SRC)/design.json
+
+eco-signoff: eco-synth eco-final eco-views
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_OWN) || { echo "$$check failed"; status=1; }; done; \
+	exit $$status
+
+# Release 1.1's views against release 1.0's: the abstract byte for byte, and
+# the largest change of each kind of Liberty table
+eco-views-compare:
+	@if cmp -s $(VIEWS_COMMITTED)/$(FLOW_DESIGN).lef $(ECO_VIEWS_COMMITTED)/$(FLOW_DESIGN).lef; then echo "abstract: identical"; else echo "abstract: differs"; fi
+	for corner in slow typ fast; do \
+	  echo "$$corner:"; $(PYTHON) scripts/compare_liberty.py $(VIEWS_COMMITTED)/$(FLOW_DESIGN)_$$corner.lib $(ECO_VIEWS_COMMITTED)/$(FLOW_DESIGN)_$$corner.lib || exit 1; \
+	done
