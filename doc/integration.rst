@@ -191,3 +191,41 @@ TopMetal1 between the vertical straps and on TopMetal2 between the
 horizontal ones: with a strap of each net every 74 um, 27 um channels
 remain between neighbouring straps on both layers. The chip's own fill of
 the top metals must keep out of the taps.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS.FIFO_LEVEL`` and ``STATUS.FIFO_PEAK`` (interface
+document, section Registers) as an ECO on release 1.0's routed database.
+No start cell moved, and the ports, pins, pin order, outline and
+obstructions are those of release 1.0, so the abstract is unchanged: the
+LEF that ``make eco-views`` writes is byte-identical to release 1.0's. The
+chip team takes again only the GDS and the three timing models, which
+``make eco-views`` writes into ``build/release_1_1/views`` and
+``views/release_1_1`` keeps, with the netlist and each corner's SPEF.
+
+Release 1.1 is not signed off. Its sign-off run passed every check but
+one of its own goals: the detailed router rewired 103 nets that the ECO
+did not touch, against a plan of rerouting only the 68 nets it touches
+(``runs/release_1_1_eco.rst``). Timing, electrical, DRC, LVS and the own
+checks passed on that database, with fast-corner hold at +0.009 ns on the
+schedule SRAM's ``A_REN``.
+
+The timing models moved by at most 70 ps in a delay and 111 ps in a
+constraint. ``make eco-views-compare`` pairs
+every table of the two releases' models and prints the largest change of
+each kind:
+
+=======  =====================================  =====================================
+Corner   Largest change of a delay              Largest change of a constraint
+=======  =====================================  =====================================
+slow     ``out_valid`` rise, 3.046 to 3.117 ns  ``out_ready`` hold, 1.485 to 1.374 ns
+typical  ``out_valid`` rise, 1.947 to 1.988 ns  ``out_ready`` hold, 0.968 to 0.908 ns
+fast     ``out_valid`` rise, 1.365 to 1.390 ns  ``out_ready`` hold, 0.703 to 0.667 ns
+=======  =====================================  =====================================
+
+Both are the FIFO's own port paths: the new count gates load
+``out_valid``'s register, and the FIFO's neighbourhood was routed again.
+Pin capacitances moved by less than 0.1 fF. A chip that met timing on
+release 1.0's models should be timed again on release 1.1's, with
+``out_valid``'s clock-to-output 70 ps later at the slow corner.

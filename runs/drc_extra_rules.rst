@@ -23,3 +23,15 @@ signed off), in 57 min::
 The deck item reads "ran 862 KLayout rules", against 590 in the release
 run, and no marker was found. The GDS held every wire and cell of the
 database.
+
+Release 1.1
+-----------
+
+On release 1.1's GDS and database (``-D flow=build/release_1_1/zoom_channelizer``,
+the ECO of ``runs/release_1_1_eco.rst``), in 53 min::
+
+  PASS  drc          3 of 3 items passed, 3168 s
+
+Again 862 rules ran and no marker was found, and the GDS held every wire
+and cell of the database. A first run on an earlier trial of the ECO was
+stopped before it ended, since that trial's database was replaced.

@@ -28,3 +28,5 @@ eco_round2_rework,2026-12-22,187cf11,eco (second round reworked; version D of fo
 signoff_fourth,2026-12-22,187cf11,signoff --record (whole run; SIGNOFF OPEN on 3 capacitance misses),0.006,0.000,0.025,0,0,1120480,
 eco_last,2026-12-23,773b672,eco (last ECO on the second round's extraction; own extraction),0.045,0.000,0.051,0,0,,
 release_1_0_signed,2026-12-23,773b672,signoff --release (SIGNOFF PASS),0.045,0.000,0.047,0,0,1120735,
+release_1_1_trial,2026-12-23,uncommitted,eco + signoff --record (SIGNOFF FAIL: one open net; A_REN slew; nets_rerouted),0.045,0.000,0.047,0,0,1121300,
+release_1_1_eco,2026-12-23,4b4f072,eco + signoff --record (SIGNOFF FAIL on goals:nets_rerouted alone; OPEN with it listed),0.045,0.000,0.009,0,0,1121300,
