@@ -95,7 +95,8 @@ same start database. They found four faults, which the script now handles:
 Sign-off
 --------
 
-``make eco-signoff SIGNOFF_ARGS=--record`` on commit 4b4f072's scripts, with
+``make eco-signoff SIGNOFF_ARGS=--record`` on commit 4b4f072's scripts (the
+ECO script has since changed in its header comment only), with
 the ECO stages run from release 1.0's database at 14 threads (cells 2 min,
 route 18 min, final and GDS 1 min), ended::
 
@@ -193,6 +194,16 @@ cells pale, and macros as plain areas. The peak registers and counts sit
 at the east end, beside the output FIFO, the decode and the read-data
 gates at the west end, beside the sample side's registers, and the six
 count nets and the clear run 1.1 mm between them.
+
+Release 1.0 after the change
+----------------------------
+
+On the same build folder after the release 1.1 commits, ``make final``
+recomputed the content stamps of every release 1.0 stage, found each equal
+to its inputs and ran no tool, and ``make views`` rebuilt release 1.0's
+views from its database, which ``rebuilt`` held equal to the committed
+ones (4 of 4). A whole ``make signoff`` from a clean checkout was not run
+after the change.
 
 Not checked
 -----------

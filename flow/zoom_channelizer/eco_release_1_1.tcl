@@ -2,9 +2,9 @@
 # ECO on release 1.0's routed database
 #
 # The functional change follows the patched RTL (eco/release_1_1.patch). No
-# start cell is moved, resized or removed. The new cells go to free sites
-# next to the logic they join, and only the nets that they touch are routed
-# again. Phases, chosen by FLOW_PHASE:
+# start cell is moved or removed, and one is resized in place. The new cells
+# go to free sites next to the logic they join, and only the nets that they
+# touch are routed again. Phases, chosen by FLOW_PHASE:
 #   cells   adds and connects the cells of the plan to 5_4_eco.odb, places
 #           them, routes the touched nets globally: 6_1_eco_cells.odb
 #   route   detailed routing of the touched nets, antenna rounds, filler:
