@@ -36,11 +36,28 @@ ECO_RUN = FLOW_OUT=$(ECO_FLOW_OUT) ECO_START=$(ECO_START) $(OPENROAD_RUN) $(ECO_
 
 .PHONY: eco-cells eco-route eco-check eco-final
 
+ECO_CLEAR := scripts/eco_clear_pin_access.py
+ECO_WIRES := scripts/eco_wires.py
+OPENROAD_PYTHON = openroad -no_init -exit -threads $(FLOW_THREADS) -python
+
 $(ECO_HASH)/cells: $(ECO_START) FORCE
-	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT) constraints/*.sdc,$(FLOW_SDC))
+	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT) $(ECO_CLEAR) $(ECO_WIRES) constraints/*.sdc,$(FLOW_SDC))
+
+# Routing of the touched nets: the untouched nets are held as special wiring
+# in a copy read from DEF, the routers route the touched nets there, and
+# their wiring is spliced back into the cells stage's database. ECO_KEEPOUT
+# keeps new wires 1.3 um (three Metal3 tracks) clear of the schedule SRAM's
+# read enable, whose slew had 6 ps of margin in release 1.0 and broke its
+# limit when a new count net ran beside it.
+ECO_HOLD := scripts/eco_hold_nets.py
+ECO_SPLICE := scripts/eco_splice_wires.py
+ECO_SCRATCH_SCRIPT := $(FLOW_BLOCK_DIR)/eco_release_1_1_scratch.tcl
+ECO_SCRATCH := $(ECO_FLOW_OUT)/scratch
+ECO_KEEPOUT ?= u_schedule.u_macro/A_REN:Metal3:1.3
+ECO_DRT_ITERATIONS ?= 24
 
 $(ECO_HASH)/route: $(ECO_FLOW_OUT)/6_1_eco_cells.odb FORCE
-	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT),$(FLOW_DRT_ITERATIONS))
+	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT) $(ECO_HOLD) $(ECO_SPLICE) $(ECO_WIRES) $(ECO_SCRATCH_SCRIPT),$(ECO_DRT_ITERATIONS) $(ECO_KEEPOUT))
 
 $(ECO_HASH)/final: $(ECO_FLOW_OUT)/6_2_eco_route.odb FORCE
 	$(call flow_stamp,$< $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT),)
@@ -48,8 +65,21 @@ $(ECO_HASH)/final: $(ECO_FLOW_OUT)/6_2_eco_route.odb FORCE
 $(ECO_FLOW_OUT)/6_1_eco_cells.odb: $(ECO_HASH)/cells
 	FLOW_PHASE=cells $(ECO_RUN) > $(ECO_LOGS)/6_1_eco_cells.log 2>&1 || { tail -20 $(ECO_LOGS)/6_1_eco_cells.log; exit 1; }
 	@grep "^ECO plan: [0-9]" $(ECO_LOGS)/6_1_eco_cells.log
+	ECO_IN=$(ECO_FLOW_OUT)/6_1_eco_placed.odb ECO_OUT=$@ \
+	  $(OPENROAD_PYTHON) $(ECO_CLEAR) > $(ECO_LOGS)/6_1_eco_clear.log 2>&1 || { tail -20 $(ECO_LOGS)/6_1_eco_clear.log; exit 1; }
+	@grep "^eco_clear_pin_access: [0-9]" $(ECO_LOGS)/6_1_eco_clear.log
 
 $(ECO_FLOW_OUT)/6_2_eco_route.odb: $(ECO_HASH)/route
+	rm -rf $(ECO_SCRATCH) && mkdir -p $(ECO_SCRATCH)
+	ECO_IN=$(ECO_FLOW_OUT)/6_1_eco_cells.odb ECO_HELD_DEF=$(ECO_SCRATCH)/held.def ECO_KEEPOUT=$(ECO_KEEPOUT) \
+	  $(OPENROAD_PYTHON) $(ECO_HOLD) > $(ECO_LOGS)/6_2_eco_hold.log 2>&1 || { tail -20 $(ECO_LOGS)/6_2_eco_hold.log; exit 1; }
+	@grep "^eco_hold_nets:" $(ECO_LOGS)/6_2_eco_hold.log
+	ECO_HELD_DEF=$(ECO_SCRATCH)/held.def ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_SCRATCH_DB=$(ECO_SCRATCH)/routed.odb ECO_SCRATCH_DRC=$(ECO_SCRATCH)/drc.rpt \
+	  $(OPENROAD_RUN) $(ECO_SCRATCH_SCRIPT) > $(ECO_LOGS)/6_2_eco_scratch.log 2>&1 || { tail -20 $(ECO_LOGS)/6_2_eco_scratch.log; exit 1; }
+	@grep "^ECO scratch:" $(ECO_LOGS)/6_2_eco_scratch.log
+	ECO_IN=$(ECO_FLOW_OUT)/6_1_eco_cells.odb ECO_SCRATCH_DB=$(ECO_SCRATCH)/routed.odb ECO_OUT=$(ECO_FLOW_OUT)/6_2_eco_spliced.odb \
+	  $(OPENROAD_PYTHON) $(ECO_SPLICE) > $(ECO_LOGS)/6_2_eco_splice.log 2>&1 || { tail -20 $(ECO_LOGS)/6_2_eco_splice.log; exit 1; }
+	@grep "^eco_splice_wires:" $(ECO_LOGS)/6_2_eco_splice.log
 	FLOW_PHASE=route $(ECO_RUN) > $(ECO_LOGS)/6_2_eco_route.log 2>&1 || { tail -20 $(ECO_LOGS)/6_2_eco_route.log; exit 1; }
 
 $(ECO_FLOW_OUT)/6_final.odb: $(ECO_HASH)/final

@@ -30,3 +30,5 @@ eco_last,2026-12-23,773b672,eco (last ECO on the second round's extraction; own 
 release_1_0_signed,2026-12-23,773b672,signoff --release (SIGNOFF PASS),0.045,0.000,0.047,0,0,1120735,
 release_1_1_trial,2026-12-23,uncommitted,eco + signoff --record (SIGNOFF FAIL: one open net; A_REN slew; nets_rerouted),0.045,0.000,0.047,0,0,1121300,
 release_1_1_eco,2026-12-23,4b4f072,eco + signoff --record (SIGNOFF FAIL on goals:nets_rerouted alone; OPEN with it listed),0.045,0.000,0.009,0,0,1121300,
+release_1_1_attempt2,2026-12-23,uncommitted,eco route held copy (stopped: 45 detailed-route markers at new cells' pins),,,,0,45,,
+release_1_1_attempt3,2026-12-23,uncommitted,eco route held copy + pin-access placement (eco-check; frozen+goals: nets_rerouted 67 of 66),0.045,0.000,0.051,0,0,,

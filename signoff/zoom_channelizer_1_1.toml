@@ -138,16 +138,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_output_fifo.peak_occupied*", "fifo_peak*"]
 reason = "the four peak registers are new sinks of three clk_sample leaves, by the plan of the specification's release 1.1 section"
 
-# The plan of the specification's release 1.1 section: 29 cells added, one
-# resized in place, none moved or removed, and the 68 nets that the change
-# touches routed again
+# The plan of the specification's release 1.1 section: 29 cells added, none
+# resized, moved or removed, and only the 66 nets that the change touches
+# routed again
 [[goal]]
 figure = "cells_added"
 max = 29
 
 [[goal]]
 figure = "cells_resized"
-max = 1
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -159,7 +159,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 68
+max = 66
 
 # hand-off views: make eco-views builds them from the ECO's final database,
 # and make eco-views-commit copies the abstract and the timing models into

@@ -2,19 +2,22 @@
 # ECO on release 1.0's routed database
 #
 # The functional change follows the patched RTL (eco/release_1_1.patch). No
-# start cell is moved or removed, and one is resized in place. The new cells
-# go to free sites next to the logic they join, and only the nets that they
-# touch are routed again. Phases, chosen by FLOW_PHASE:
+# start cell is moved, removed or resized. The new cells go to free sites
+# next to the logic they join, and only the nets that they touch are routed
+# again. Phases, chosen by FLOW_PHASE:
 #   cells   adds and connects the cells of the plan to 5_4_eco.odb, places
-#           them, routes the touched nets globally: 6_1_eco_cells.odb
-#   route   detailed routing of the touched nets, antenna rounds, filler:
-#           6_2_eco_route.odb
+#           them, routes the touched nets globally: 6_1_eco_placed.odb;
+#           scripts/eco_clear_pin_access.py then moves a new cell whose pins
+#           the held wiring leaves no way to: 6_1_eco_cells.odb
+#   route   after the touched nets were routed in a held copy and spliced
+#           back (eco/eco.mk: scripts/eco_hold_nets.py,
+#           eco_release_1_1_scratch.tcl, scripts/eco_splice_wires.py):
+#           antenna check and filler: 6_2_eco_route.odb
 #   final   metal fill: 6_final.odb and 6_final.def
 # eco_release_1_1_check.tcl reports on the routed result.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
-source [file join [file dirname [info script]] .. lib route.tcl]
 
 set phase $::env(FLOW_PHASE)
 set out $::env(FLOW_OUT)
@@ -139,6 +142,7 @@ proc add_cell {name master point pins} {
     $iterm connect $net
     touch $net
   }
+  odb::dbBoolProperty_create $inst eco_added 1
   lappend new_cells $inst
   return $inst
 }
@@ -314,19 +318,6 @@ if {$phase eq "cells"} {
       [list A1 $status_read A2 $field B1 $old_next X $new_next]
   }
 
-  # Read enable of the schedule SRAM
-  # Its buffer (sg13g2_buf_1) drives 0.2 mm of wire past the FIFO, and its
-  # slew had 6 ps of margin in release 1.0 (0.589 ns against 0.5952 at the
-  # slow corner). In a trial of this ECO the count nets routed beside that
-  # wire raised the slew to 0.598 ns, so the buffer becomes a buf_2, which
-  # fits in the free sites beside it without moving.
-  set ren_driver [driver_of [net_of [inst_of u_schedule.u_macro] A_REN]]
-  if {[[$ren_driver getMaster] getName] ne "sg13g2_buf_1"} { error "A_REN is driven by [[$ren_driver getMaster] getName], not a buf_1" }
-  $ren_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
-  touch [net_of $ren_driver A]
-  touch [net_of $ren_driver X]
-  puts "ECO plan: [$ren_driver getName] (A_REN of u_schedule) resized to sg13g2_buf_2"
-
   report_plan
 
   # Placement
@@ -400,7 +391,7 @@ if {$phase eq "cells"} {
   puts "ECO: wires removed from $cleared of [llength $touched_nets] touched nets"
   global_connect
   require_supplies placed
-  save_stage 6_1_eco_cells
+  save_stage 6_1_eco_placed
   exit
 }
 
@@ -413,13 +404,15 @@ proc touched_nets_of_database {} {
 }
 
 # Route phase
+# The touched nets' wiring comes from the held copy, in which the routers
+# could route nothing else (6_2_eco_spliced.odb). The antenna rule is checked
+# again on the whole database, and filler goes back.
 if {$phase eq "route"} {
-  load_stage $out/6_1_eco_cells.odb
+  load_stage $out/6_2_eco_spliced.odb
   set ::clock_tree_built 1
   set_signal_layers
-  puts "ECO: [llength [touched_nets_of_database]] touched nets to route"
-  route_with_antenna_rounds $out/6_2_eco_route_drc.rpt 3
-  remove_fillers
+  puts "ECO: [llength [touched_nets_of_database]] touched nets routed"
+  if {[check_antennas]} { error "antenna violations in the spliced database" }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
