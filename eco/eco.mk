@@ -154,3 +154,37 @@ eco-views-compare:
 	for corner in slow typ fast; do \
 	  echo "$$corner:"; $(PYTHON) scripts/compare_liberty.py $(VIEWS_COMMITTED)/$(FLOW_DESIGN)_$$corner.lib $(ECO_VIEWS_COMMITTED)/$(FLOW_DESIGN)_$$corner.lib || exit 1; \
 	done
+
+# The route stage's own checks, each seen to refuse a planted bad input: an
+# untouched net without wiring (eco_hold_nets.py), and a routed held copy
+# with one held shape more or one cell moved (eco_splice_wires.py). Each bad
+# copy must be refused with the message for what was planted. It reads the
+# route stage's databases as they stand (make eco-route first), rebuilds
+# nothing and writes nothing that a stage reads.
+ECO_BAD := $(ECO_DIR)/bad_inputs
+ECO_PLANT := scripts/eco_plant_bad.py
+
+.PHONY: eco-bad-inputs
+eco-bad-inputs:
+	@for db in $(ECO_FLOW_OUT)/6_1_eco_cells.odb $(ECO_SCRATCH)/routed.odb; do \
+	  test -f $$db || { echo "eco-bad-inputs: no $$db (make eco-route first)"; exit 1; }; done
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	PLANT_IN=$(ECO_FLOW_OUT)/6_1_eco_cells.odb PLANT_OUT=$(ECO_BAD)/unwired.odb PLANT_KIND=unwired_net \
+	  $(OPENROAD_PYTHON) $(ECO_PLANT) > $(ECO_BAD)/plant_unwired.log 2>&1 || { tail -5 $(ECO_BAD)/plant_unwired.log; exit 1; }
+	net=$$(sed -n 's/^eco_plant_bad: unwired_net planted on //p' $(ECO_BAD)/plant_unwired.log); test -n "$$net"; \
+	if ECO_IN=$(ECO_BAD)/unwired.odb ECO_HELD_DEF=$(ECO_BAD)/unwired.def ECO_KEEPOUT=$(ECO_KEEPOUT) \
+	  $(OPENROAD_PYTHON) $(ECO_HOLD) > $(ECO_BAD)/hold_unwired.log 2>&1; then echo "eco_hold_nets accepted an unwired net"; exit 1; fi; \
+	grep -F "eco_hold_nets: FAIL: untouched net $$net has" $(ECO_BAD)/hold_unwired.log
+	for kind in held_shape moved_cell; do \
+	  PLANT_IN=$(ECO_SCRATCH)/routed.odb PLANT_OUT=$(ECO_BAD)/$$kind.odb PLANT_KIND=$$kind \
+	    $(OPENROAD_PYTHON) $(ECO_PLANT) > $(ECO_BAD)/plant_$$kind.log 2>&1 || { tail -5 $(ECO_BAD)/plant_$$kind.log; exit 1; }; \
+	  name=$$(sed -n "s/^eco_plant_bad: $$kind planted on //p" $(ECO_BAD)/plant_$$kind.log); test -n "$$name" || exit 1; \
+	  if ECO_IN=$(ECO_FLOW_OUT)/6_1_eco_cells.odb ECO_SCRATCH_DB=$(ECO_BAD)/$$kind.odb ECO_OUT=$(ECO_BAD)/$$kind.spliced.odb \
+	    $(OPENROAD_PYTHON) $(ECO_SPLICE) > $(ECO_BAD)/splice_$$kind.log 2>&1; then echo "eco_splice_wires accepted $$kind"; exit 1; fi; \
+	  case $$kind in \
+	    held_shape) expect="eco_splice_wires: FAIL: the copy's held wiring of $$name is not its wiring in ECO_IN";; \
+	    moved_cell) expect="eco_splice_wires: FAIL: $$name differs between the copy and ECO_IN";; \
+	  esac; \
+	  grep -F "$$expect" $(ECO_BAD)/splice_$$kind.log || { tail -5 $(ECO_BAD)/splice_$$kind.log; exit 1; }; \
+	done
+	@echo "eco-bad-inputs: 3 planted inputs refused"
