@@ -171,7 +171,7 @@ eco-bad-inputs:
 	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
 	PLANT_IN=$(ECO_FLOW_OUT)/6_1_eco_cells.odb PLANT_OUT=$(ECO_BAD)/unwired.odb PLANT_KIND=unwired_net \
 	  $(OPENROAD_PYTHON) $(ECO_PLANT) > $(ECO_BAD)/plant_unwired.log 2>&1 || { tail -5 $(ECO_BAD)/plant_unwired.log; exit 1; }
-	net=$$(sed -n 's/^eco_plant_bad: unwired_net planted on //p' $(ECO_BAD)/plant_unwired.log); test -n "$$net"; \
+	net=$$(sed -n 's/^eco_plant_bad: unwired_net planted on //p' $(ECO_BAD)/plant_unwired.log); test -n "$$net" || exit 1; \
 	if ECO_IN=$(ECO_BAD)/unwired.odb ECO_HELD_DEF=$(ECO_BAD)/unwired.def ECO_KEEPOUT=$(ECO_KEEPOUT) \
 	  $(OPENROAD_PYTHON) $(ECO_HOLD) > $(ECO_BAD)/hold_unwired.log 2>&1; then echo "eco_hold_nets accepted an unwired net"; exit 1; fi; \
 	grep -F "eco_hold_nets: FAIL: untouched net $$net has" $(ECO_BAD)/hold_unwired.log

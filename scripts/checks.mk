@@ -37,6 +37,15 @@ utilization-check: ODB ?= build/zoom_channelizer/2_floorplan.odb
 utilization-check:
 	UTILIZATION_ODB=$(ODB) $(CHECKS_OPENROAD) scripts/check_utilization.tcl
 
+# The kit's antenna deck made stricter (no driver counts as protection), on
+# one GDS: a probe beside sign-off's antenna check, not part of make signoff.
+# It takes about half an hour on this die at two threads.
+.PHONY: antenna-strict
+antenna-strict: GDS ?= build/zoom_channelizer/final.gds
+antenna-strict: OUT ?= $(CHECKS_OUT)/antenna_strict
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py --gds $(GDS) --top zoom_channelizer --out $(OUT) --threads 2
+
 # Bad inputs
 # Each check must fail on a broken copy of its input. The clock tree gets the
 # schedule SRAM's clock pins moved onto the root net, the drop analysis a
