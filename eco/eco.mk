@@ -27,7 +27,9 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory synth FLOW_OUT=$(ECO_SYNTH_OUT) FLOW_DESIGN_JSON=$(ECO_SRC)/design.json
 
 # ECO stages on release 1.0's routed database
-# Each stage's stamp holds its inputs' content, as in the flow.
+# Each stage's stamp holds its inputs' content, as in the flow. Each stamp
+# rule makes the stage's folders, since the flow's stamp makes only the
+# flow's own.
 ECO_START := $(FLOW_OUT)/5_4_eco.odb
 ECO_SCRIPT := $(FLOW_BLOCK_DIR)/eco_release_1_1.tcl
 ECO_HASH := $(ECO_FLOW_OUT)/.hash
@@ -41,6 +43,7 @@ ECO_WIRES := scripts/eco_wires.py
 OPENROAD_PYTHON = openroad -no_init -exit -threads $(FLOW_THREADS) -python
 
 $(ECO_HASH)/cells: $(ECO_START) FORCE
+	@mkdir -p $(ECO_HASH) $(ECO_LOGS)
 	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT) $(ECO_CLEAR) $(ECO_WIRES) constraints/*.sdc,$(FLOW_SDC))
 
 # Routing of the touched nets: the untouched nets are held as special wiring
@@ -57,9 +60,11 @@ ECO_KEEPOUT ?= u_schedule.u_macro/A_REN:Metal3:1.3
 ECO_DRT_ITERATIONS ?= 24
 
 $(ECO_HASH)/route: $(ECO_FLOW_OUT)/6_1_eco_cells.odb FORCE
+	@mkdir -p $(ECO_HASH) $(ECO_LOGS)
 	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT) $(ECO_HOLD) $(ECO_SPLICE) $(ECO_WIRES) $(ECO_SCRATCH_SCRIPT),$(ECO_DRT_ITERATIONS) $(ECO_KEEPOUT))
 
 $(ECO_HASH)/final: $(ECO_FLOW_OUT)/6_2_eco_route.odb FORCE
+	@mkdir -p $(ECO_HASH) $(ECO_LOGS)
 	$(call flow_stamp,$< $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT),)
 
 $(ECO_FLOW_OUT)/6_1_eco_cells.odb: $(ECO_HASH)/cells
