@@ -204,28 +204,33 @@ chip team takes again only the GDS and the three timing models, which
 ``make eco-views`` writes into ``build/release_1_1/views`` and
 ``views/release_1_1`` keeps, with the netlist and each corner's SPEF.
 
-Release 1.1 is not signed off. Its sign-off run passed every check but
-one of its own goals: the detailed router rewired 103 nets that the ECO
-did not touch, against a plan of rerouting only the 68 nets it touches
-(``runs/release_1_1_eco.rst``). Timing, electrical, DRC, LVS and the own
-checks passed on that database, with fast-corner hold at +0.009 ns on the
-schedule SRAM's ``A_REN``.
+Release 1.1 is not signed off: its own goal on rerouted nets reads 67
+against the plan's 66 (``runs/release_1_1_held_route.rst``). Its ECO routes
+the nets it touches with every other net held where release 1.0 routed it,
+so no wire of release 1.0 outside those 66 nets moved, and its buffer on
+the schedule SRAM's ``A_REN`` is release 1.0's.
 
-The timing models moved by at most 70 ps in a delay and 111 ps in a
-constraint. ``make eco-views-compare`` pairs
-every table of the two releases' models and prints the largest change of
-each kind:
+The timing models of ``views/release_1_1`` (rebuilt from that route)
+moved by at most 66 ps in a delay and 291 ps in a constraint. ``make
+eco-views-compare`` pairs every table of the two releases' models and
+prints the largest change of each kind:
 
-=======  =====================================  =====================================
+=======  =====================================  ===============================================
 Corner   Largest change of a delay              Largest change of a constraint
-=======  =====================================  =====================================
-slow     ``out_valid`` rise, 3.046 to 3.117 ns  ``out_ready`` hold, 1.485 to 1.374 ns
-typical  ``out_valid`` rise, 1.947 to 1.988 ns  ``out_ready`` hold, 0.968 to 0.908 ns
-fast     ``out_valid`` rise, 1.365 to 1.390 ns  ``out_ready`` hold, 0.703 to 0.667 ns
-=======  =====================================  =====================================
+=======  =====================================  ===============================================
+slow     ``out_valid`` rise, 3.046 to 3.112 ns  ``ahb_hwdata[10]`` fall setup, 1.972 to 2.263 ns
+typical  ``out_valid`` rise, 1.947 to 1.986 ns  ``ahb_hwdata[10]`` fall setup, 1.117 to 1.279 ns
+fast     ``out_valid`` rise, 1.411 to 1.435 ns  ``ahb_hwdata[10]`` fall setup, 0.625 to 0.715 ns
+=======  =====================================  ===============================================
 
-Both are the FIFO's own port paths: the new count gates load
-``out_valid``'s register, and the FIFO's neighbourhood was routed again.
-Pin capacitances moved by less than 0.1 fF. A chip that met timing on
-release 1.0's models should be timed again on release 1.1's, with
-``out_valid``'s clock-to-output 70 ps later at the slow corner.
+``out_valid``'s register now also drives the new count gates.
+``ahb_hwdata[10]``'s setup grew because a new count net,
+``eco_fifo_level_2``, runs 175 um on Metal4 on the track beside the
+225 um net that a ``sg13g2_nor4_1`` drives on that input's worst path to
+``ahb_hresp``'s register (``_150867_``): the net's load rose from 44 to
+58 fF at slow and that gate's delay from 1.003 to 1.260 ns. The path
+keeps 6.78 ns of slack against the block's own input budget. Pin
+capacitances moved by less than 0.1 fF. A chip that met timing on release
+1.0's models should be timed again on release 1.1's, with ``out_valid``'s
+clock-to-output 66 ps later and ``ahb_hwdata[10]``'s setup 0.29 ns longer
+at the slow corner.

@@ -13,7 +13,7 @@ cts_hb7_buffers200,2026-12-21,uncommitted,cts,0.056,0.000,0.019,,,1105857,60
 route_hb7_gaps,2026-12-21,uncommitted,global_route,-0.450,-5.81,-0.005,0,,,
 cts_flow_018eb2a,2026-12-21,018eb2a,cts,0.051,0.000,0.020,,,1105866,60
 cts_taps,2026-12-21,uncommitted,cts,0.057,0.000,0.031,,,1101502,60
-route_flow_018eb2a,2026-12-21,018eb2a,detailed_route (34 iterations, not finished; timing at global route),-0.370,-3.772,0.031,0,47,,
+route_flow_018eb2a,2026-12-21,018eb2a,detailed_route (34 iterations; not finished; timing at global route),-0.370,-3.772,0.031,0,47,,
 rtl_freeze,2026-12-21,c48c20a,freeze,,,,,,877914,53.04
 route_taps_grt,2026-12-21,bffd5a8,global_route,-0.445,-11.86,-0.035,0,,,
 route_taps,2026-12-21,bffd5a8,detailed_route (extracted with OpenRCX before the ECO),-1.523,-54.891,-0.118,0,0,,
@@ -32,3 +32,5 @@ release_1_1_trial,2026-12-23,uncommitted,eco + signoff --record (SIGNOFF FAIL: o
 release_1_1_eco,2026-12-23,4b4f072,eco + signoff --record (SIGNOFF FAIL on goals:nets_rerouted alone; OPEN with it listed),0.045,0.000,0.009,0,0,1121300,
 release_1_1_attempt2,2026-12-23,uncommitted,eco route held copy (stopped: 45 detailed-route markers at new cells' pins),,,,0,45,,
 release_1_1_attempt3,2026-12-23,uncommitted,eco route held copy + pin-access placement (eco-check; frozen+goals: nets_rerouted 67 of 66),0.045,0.000,0.051,0,0,,
+releases_clean_1_0,2026-12-23,6c5f837,clean checkout make signoff --release: release 1.0 (SIGNOFF PASS; own checks pass),0.045,0.000,0.047,0,0,1120700,
+releases_clean_1_1,2026-12-23,a0b57e6,clean checkout: release 1.1 stages and signoff --release (SIGNOFF FAIL on goals:nets_rerouted 67 of 66),0.045,0.000,0.047,0,0,1121300,
