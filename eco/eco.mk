@@ -63,9 +63,11 @@ $(ECO_HASH)/route: $(ECO_FLOW_OUT)/6_1_eco_cells.odb FORCE
 	@mkdir -p $(ECO_HASH) $(ECO_LOGS)
 	$(call flow_stamp,$< $(FLOW_LIB) $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT) $(ECO_HOLD) $(ECO_SPLICE) $(ECO_WIRES) $(ECO_SCRATCH_SCRIPT),$(ECO_DRT_ITERATIONS) $(ECO_KEEPOUT))
 
-$(ECO_HASH)/final: $(ECO_FLOW_OUT)/6_2_eco_route.odb FORCE
+ECO_KEEP_FILL := scripts/eco_keep_fill.py
+
+$(ECO_HASH)/final: $(ECO_FLOW_OUT)/6_2_eco_route.odb $(FLOW_OUT)/6_final.odb FORCE
 	@mkdir -p $(ECO_HASH) $(ECO_LOGS)
-	$(call flow_stamp,$< $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT),)
+	$(call flow_stamp,$< $(FLOW_OUT)/6_final.odb $(FLOW_BLOCK_DIR)/setup.tcl $(ECO_SCRIPT) $(ECO_KEEP_FILL) $(ECO_WIRES),)
 
 $(ECO_FLOW_OUT)/6_1_eco_cells.odb: $(ECO_HASH)/cells
 	FLOW_PHASE=cells $(ECO_RUN) > $(ECO_LOGS)/6_1_eco_cells.log 2>&1 || { tail -20 $(ECO_LOGS)/6_1_eco_cells.log; exit 1; }
@@ -90,6 +92,10 @@ $(ECO_FLOW_OUT)/6_2_eco_route.odb: $(ECO_HASH)/route
 $(ECO_FLOW_OUT)/6_final.odb: $(ECO_HASH)/final
 	$(PYTHON) -c 'import json,sys; rules = json.load(open(sys.argv[1])); [rules["layers"].pop(name) for name in ("TopMetal1", "TopMetal2")]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
 	  $(FLOW_PLATFORM_DIR)/fill.json $(ECO_FLOW_OUT)/fill_rules.json
+	ECO_IN=$(ECO_FLOW_OUT)/6_2_eco_route.odb ECO_FILL_FROM=$(FLOW_OUT)/6_final.odb ECO_FILL_RULES=$(ECO_FLOW_OUT)/fill_rules.json \
+	  ECO_OUT=$(ECO_FLOW_OUT)/6_2_eco_filled.odb $(OPENROAD_PYTHON) $(ECO_KEEP_FILL) > $(ECO_LOGS)/6_2_eco_fill.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_2_eco_fill.log; exit 1; }
+	@grep "^eco_keep_fill:" $(ECO_LOGS)/6_2_eco_fill.log
 	FLOW_PHASE=final $(ECO_RUN) > $(ECO_LOGS)/6_final.log 2>&1 || { tail -20 $(ECO_LOGS)/6_final.log; exit 1; }
 
 # Stream-out as in the flow, from the ECO's own folder
@@ -141,8 +147,9 @@ eco-views-commit:
 	@mkdir -p $(ECO_VIEWS_COMMITTED)
 	cp $(ECO_VIEWS)/$(FLOW_DESIGN).lef $(foreach corner,slow typ fast,$(ECO_VIEWS)/$(FLOW_DESIGN)_$(corner).lib) $(ECO_VIEWS_COMMITTED)/
 
-# Sign-off of release 1.1 and the own checks on its database. Utilization is
-# a property of the floorplan, which the ECO leaves as release 1.0 fixed it.
+# Sign-off of release 1.1 and the own checks on its database, the census
+# against release 1.0's included. Utilization is a property of the
+# floorplan, which the ECO leaves as release 1.0 fixed it.
 ECO_OWN = FINAL_ODB=$(ECO_FLOW_OUT)/6_final.odb SIGNOFF_OUT=build/signoff/zoom_channelizer_1_1 SCAN_DIR=$(ECO_DIR)/scan \
   CHECKS_OUT=$(ECO_DIR)/checks BIST_DIR=$(ECO_DIR)/bist OWN_RTL=$(ECO_SRC)/design.json
 
@@ -150,6 +157,7 @@ eco-signoff: eco-synth eco-final eco-views
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO_OWN) || { echo "$$check failed"; status=1; }; done; \
+	$(MAKE) --no-print-directory eco-census || { echo "eco-census failed"; status=1; }; \
 	exit $$status
 
 # Release 1.1's views against release 1.0's: the abstract byte for byte, and
@@ -193,3 +201,38 @@ eco-bad-inputs:
 	  grep -F "$$expect" $(ECO_BAD)/splice_$$kind.log || { tail -5 $(ECO_BAD)/splice_$$kind.log; exit 1; }; \
 	done
 	@echo "eco-bad-inputs: 3 planted inputs refused"
+
+# Census of the ECO's final database against release 1.0's: every class of
+# object that differs, with its count and names, against the plan of the
+# specification's release 1.1 section (eco/release_1_1_census.toml). It reads
+# the two final databases as they stand and rebuilds nothing.
+ECO_CENSUS := scripts/db_census.py
+ECO_CENSUS_PLAN := eco/release_1_1_census.toml
+ECO_CENSUS_FINAL ?= $(ECO_FLOW_OUT)/6_final.odb
+ECO_CENSUS_OUT := $(ECO_DIR)/census
+
+.PHONY: eco-census eco-census-bad-input
+eco-census:
+	@for db in $(FLOW_OUT)/6_final.odb $(ECO_CENSUS_FINAL); do \
+	  test -f $$db || { echo "eco-census: no $$db (make eco-final first)"; exit 1; }; done
+	@mkdir -p $(ECO_CENSUS_OUT)
+	CENSUS_START=$(FLOW_OUT)/6_final.odb CENSUS_FINAL=$(ECO_CENSUS_FINAL) CENSUS_PLAN=$(ECO_CENSUS_PLAN) \
+	  $(OPENROAD_PYTHON) $(ECO_CENSUS) > $(ECO_CENSUS_OUT)/census.log 2>&1; status=$$?; \
+	  grep -E "^(db_census|census)" $(ECO_CENSUS_OUT)/census.log | grep -v "ok (none, not in the plan)"; \
+	  grep -q "^db_census: PASS" $(ECO_CENSUS_OUT)/census.log && exit $$status; \
+	  tail -5 $(ECO_CENSUS_OUT)/census.log; exit 1
+
+# The census seen to refuse a final database with one change beyond the
+# plan: one antenna diode more, on a net that the ECO did not touch
+eco-census-bad-input:
+	@test -f $(ECO_FLOW_OUT)/6_final.odb || { echo "eco-census-bad-input: no $(ECO_FLOW_OUT)/6_final.odb (make eco-final first)"; exit 1; }
+	@mkdir -p $(ECO_CENSUS_OUT)
+	PLANT_IN=$(ECO_FLOW_OUT)/6_final.odb PLANT_OUT=$(ECO_CENSUS_OUT)/extra_diode.odb PLANT_KIND=extra_diode \
+	  $(OPENROAD_PYTHON) $(ECO_PLANT) > $(ECO_CENSUS_OUT)/plant_extra_diode.log 2>&1 || { tail -5 $(ECO_CENSUS_OUT)/plant_extra_diode.log; exit 1; }
+	net=$$(sed -n 's/^eco_plant_bad: extra_diode planted on //p' $(ECO_CENSUS_OUT)/plant_extra_diode.log); test -n "$$net" || exit 1; \
+	if CENSUS_START=$(FLOW_OUT)/6_final.odb CENSUS_FINAL=$(ECO_CENSUS_OUT)/extra_diode.odb CENSUS_PLAN=$(ECO_CENSUS_PLAN) \
+	  $(OPENROAD_PYTHON) $(ECO_CENSUS) > $(ECO_CENSUS_OUT)/census_extra_diode.log 2>&1; then echo "db_census accepted the extra diode on $$net"; exit 1; fi; \
+	grep -F "census nets_changed_not_touched 1 (plan 0) MISS: $$net" $(ECO_CENSUS_OUT)/census_extra_diode.log && \
+	grep -E "^census insts_only_final.sg13g2_antennanp " $(ECO_CENSUS_OUT)/census_extra_diode.log && \
+	grep "^db_census: FAIL" $(ECO_CENSUS_OUT)/census_extra_diode.log || { tail -5 $(ECO_CENSUS_OUT)/census_extra_diode.log; exit 1; }
+	@echo "eco-census-bad-input: the extra diode was refused"

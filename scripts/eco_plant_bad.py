@@ -12,6 +12,10 @@ Run in OpenROAD's Python (openroad -no_init -exit -python). Environment:
                  must refuse it)
     moved_cell   the first logic cell is moved by one site to the right
                  (into the routed held copy: the splice must refuse it)
+    extra_diode  one antenna diode more, on the first untouched routed
+                 signal net with two or more pins, beside that net's driver
+                 (into the ECO's final database: scripts/db_census.py must
+                 refuse it against the plan)
 
 Prints what it planted, so that the refusal can be matched to it. Used by
 make eco-bad-inputs (eco/eco.mk), which expects each planted copy to be
@@ -61,6 +65,26 @@ def main():
                 inst.setLocation(x + 480, y)
                 planted = inst.getName()
                 break
+    elif kind == "extra_diode":
+        diode = db.findMaster("sg13g2_antennanp")
+        if diode is None:
+            fail("no master sg13g2_antennanp")
+        for net in block.getNets():
+            if (net.isSpecial() or net.getWire() is None or odb.dbBoolProperty.find(net, "eco_touched")
+                    or net.getSigType() != "SIGNAL" or len(net.getITerms()) < 2):
+                continue
+            driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+            if driver is None:
+                continue
+            inst = odb.dbInst_create(block, diode, "planted_diode")
+            if inst is None:
+                fail("cannot create planted_diode")
+            x, y = driver.getInst().getLocation()
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
+            inst.findITerm("A").connect(net)
+            planted = net.getName()
+            break
     else:
         fail(f"unknown PLANT_KIND {kind}")
     if planted is None:

@@ -13,7 +13,9 @@
 #           back (eco/eco.mk: scripts/eco_hold_nets.py,
 #           eco_release_1_1_scratch.tcl, scripts/eco_splice_wires.py):
 #           antenna check and filler: 6_2_eco_route.odb
-#   final   metal fill: 6_final.odb and 6_final.def
+#   final   after release 1.0's fill was copied where the new wiring
+#           leaves it room (scripts/eco_keep_fill.py): 6_final.odb and
+#           6_final.def
 # eco_release_1_1_check.tcl reports on the routed result.
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -422,9 +424,11 @@ if {$phase eq "route"} {
 }
 
 # Final phase
+# Release 1.0's metal fill is kept wherever the new cells and wires leave
+# it room (scripts/eco_keep_fill.py: 6_2_eco_filled.odb), so fill changes
+# only beside the new wiring and nowhere is laid anew.
 if {$phase eq "final"} {
-  read_db $out/6_2_eco_route.odb
-  density_fill -rules $out/fill_rules.json
+  read_db $out/6_2_eco_filled.odb
   global_connect
   save_stage 6_final
   write_def $out/6_final.def
