@@ -204,11 +204,17 @@ chip team takes again only the GDS and the three timing models, which
 ``make eco-views`` writes into ``build/release_1_1/views`` and
 ``views/release_1_1`` keeps, with the netlist and each corner's SPEF.
 
-Release 1.1 is not signed off: its own goal on rerouted nets reads 67
-against the plan's 66 (``runs/release_1_1_held_route.rst``). Its ECO routes
-the nets it touches with every other net held where release 1.0 routed it,
-so no wire of release 1.0 outside those 66 nets moved, and its buffer on
-the schedule SRAM's ``A_REN`` is release 1.0's.
+Release 1.1 is not signed off: sign-off's count of rerouted nets reads 67
+against the plan's 66, and that goal stays open as a ``tool:`` row of
+``signoff/pending``, with the project's census of both databases standing
+in for it (``runs/release_1_1_census.rst``). The census finds 66 nets
+routed again, each of them one that the ECO touched, ``VDD`` and ``VSS``
+changed only by the supply pins of the cells added and removed, and 171
+fill shapes taken out beside the new wiring. Its ECO routes the nets it
+touches with every other net held where release 1.0 routed it, so no wire
+of release 1.0 outside those 66 nets moved, and its buffer on the schedule
+SRAM's ``A_REN`` is release 1.0's. The GDS keeps release 1.0's metal fill
+but for those 171 shapes; no fill is laid anew.
 
 The timing models of ``views/release_1_1`` (rebuilt from that route)
 moved by at most 66 ps in a delay and 291 ps in a constraint. ``make

@@ -220,7 +220,7 @@ eco-census:
 	  $(OPENROAD_PYTHON) $(ECO_CENSUS) > $(ECO_CENSUS_OUT)/census.log 2>&1; status=$$?; \
 	  grep -E "^(db_census|census)" $(ECO_CENSUS_OUT)/census.log | grep -v "ok (none, not in the plan)"; \
 	  grep -q "^db_census: PASS" $(ECO_CENSUS_OUT)/census.log && exit $$status; \
-	  tail -5 $(ECO_CENSUS_OUT)/census.log; exit 1
+	  grep -q "^db_census: FAIL" $(ECO_CENSUS_OUT)/census.log || tail -5 $(ECO_CENSUS_OUT)/census.log; exit 1
 
 # The census seen to refuse a final database with one change beyond the
 # plan: one antenna diode more, on a net that the ECO did not touch

@@ -17,17 +17,17 @@ zoom_channelizer,timed_endpoints,38726
 zoom_channelizer,wire_length_um,3.98675e+06
 zoom_channelizer_1_1,bench_lost_samples,0
 zoom_channelizer_1_1,bench_output_interval_cycles,256
-zoom_channelizer_1_1,cell_area_um2,1.12129e+06
+zoom_channelizer_1_1,cell_area_um2,1.1213e+06
 zoom_channelizer_1_1,core_area_um2,3.4266e+06
 zoom_channelizer_1_1,die_area_um2,3.6604e+06
 zoom_channelizer_1_1,die_aspect,1.57738
 zoom_channelizer_1_1,excepted_endpoints,3623
 zoom_channelizer_1_1,exceptions,12
-zoom_channelizer_1_1,hold_slack_ns,0.009238
+zoom_channelizer_1_1,hold_slack_ns,0.046511
 zoom_channelizer_1_1,max_delays_ns,7.5
 zoom_channelizer_1_1,period_ns,7.518
-zoom_channelizer_1_1,power_mw,103.945
-zoom_channelizer_1_1,setup_slack_ns,0.044954
+zoom_channelizer_1_1,power_mw,103.944
+zoom_channelizer_1_1,setup_slack_ns,0.045151
 zoom_channelizer_1_1,synth_cells,107642
 zoom_channelizer_1_1,timed_endpoints,38750
-zoom_channelizer_1_1,wire_length_um,3.99856e+06
+zoom_channelizer_1_1,wire_length_um,3.99862e+06
