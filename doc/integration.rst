@@ -207,7 +207,8 @@ chip team takes again only the GDS and the three timing models, which
 Release 1.1 is not signed off: sign-off's count of rerouted nets reads 67
 against the plan's 66, and that goal stays open as a ``tool:`` row of
 ``signoff/pending``, with the project's census of both databases standing
-in for it (``runs/release_1_1_census.rst``). The census finds 66 nets
+in for it (``runs/release_1_1_census.rst``, clean-checkout run of both
+releases on commit a507799). The census finds 66 nets
 routed again, each of them one that the ECO touched, ``VDD`` and ``VSS``
 changed only by the supply pins of the cells added and removed, and 171
 fill shapes taken out beside the new wiring. Its ECO routes the nets it

@@ -202,3 +202,52 @@ release 1.0's paths; ``A_REN`` slew 0.5893 ns against 0.5952. ``drc``
 ``antenna``, ``lvs``, ``ir`` (0.374% VDD, 0.348% VSS) and ``frozen``.
 The views that ``make eco-views`` builds from this database are
 byte-identical to ``views/release_1_1``.
+
+Both releases from one clean commit
+-----------------------------------
+
+A first clean run from commit 88a6ed0 was stopped 25 minutes in, in
+release 1.0's global routing, because the renewed record rows of
+``runs/signoff.csv`` (an input of ``record``) landed after it, in commit
+a507799; it does not count. A clean clone of a507799, with an empty build
+folder and nothing between it and the run's end that changed an input,
+then ran ``make signoff SIGNOFF_ARGS=--release FLOW_THREADS=14`` from start
+to end in 2 h 11 min (run ``releases_one_commit``). Release 1.0::
+
+  SIGNOFF PASS zoom_channelizer: 31 passed; not applicable: frozen, levels, faults
+
+with setup +0.044785 ns, hold +0.157/+0.088/+0.047 ns (slow, typical,
+fast), ``record`` 18 of 18, mutants 28 of 30 and 18 of 20, coverage
+98.381% and 97.204%, ``A_REN`` slew 0.5891 ns against 0.5952. Its
+``6_final.def`` is byte-identical to that of the clean run of 6a7ab45, and
+its abstract and Liberty to ``views/``. Every own check passed: scan 8/8
+through 8,015 flops, reset 8/8 on RTL and netlist, insertion 2.717 ns, skew
+0.588 ns, lead 0.054 ns, drop 0.468% (VDD) and 0.434% (VSS) at 1.25x,
+current density 28.9%, BIST clean and with the planted fault, utilization
+53.041%. Release 1.1::
+
+  SIGNOFF FAIL zoom_channelizer_1_1 (not signed off): 31 passed; failed: goals; not applicable: levels, faults
+
+``goals`` fails on ``nets_rerouted`` 67 alone, the ``tool:`` row, which a
+``--release`` run does not let stand open. Setup +0.045151 ns, hold
++0.157/+0.088/+0.047 ns (fast +0.046511), ``record`` 18 of 18 against the
+renewed rows, mutants 27 of 30 and 18 of 20, ``A_REN`` slew 0.5893 ns. Its
+``6_final.def`` is byte-identical to attempt 4's at 7 threads, and its
+views to ``views/release_1_1``. Every own check passed (scan 8/8 through
+8,019 flops, reset 8/8 on the patched RTL and the netlist, clock figures
+as release 1.0's, drop 0.468%/0.435%, current density 28.9%, BIST clean and
+0x080 with the planted fault, utilization), and the census::
+
+  db_census: PASS: 77 classes as the plan states
+
+``make`` exited 2 on release 1.1's verdict alone.
+
+Other runs on attempt 4's database: the kit's extra DRC rules
+(``signoff run signoff/zoom_channelizer_extra_rules.toml --only drc -D
+flow=build/release_1_1/zoom_channelizer``) passed, 3 of 3 items, 1,958 s.
+``make antenna-strict`` on release 1.0's rebuilt GDS reports the same three
+gates as before (six gate shapes, cumulative ratios 223.3, 214.7 and 207.4
+against 200), inside ``u_schedule.u_macro`` and ``u_ctx7.u_macro``.
+Release 1.1's fourth-attempt GDS was not run through it: that is not
+measured, and rests on the reasoning that the ECO's nets reach neither
+SRAM and fill joins no net.

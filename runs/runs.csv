@@ -34,3 +34,8 @@ release_1_1_attempt2,2026-12-23,uncommitted,eco route held copy (stopped: 45 det
 release_1_1_attempt3,2026-12-23,uncommitted,eco route held copy + pin-access placement (eco-check; frozen+goals: nets_rerouted 67 of 66),0.045,0.000,0.051,0,0,,
 releases_clean_1_0,2026-12-23,6c5f837,clean checkout make signoff --release: release 1.0 (SIGNOFF PASS; own checks pass),0.045,0.000,0.047,0,0,1120700,
 releases_clean_1_1,2026-12-23,a0b57e6,clean checkout: release 1.1 stages and signoff --release (SIGNOFF FAIL on goals:nets_rerouted 67 of 66),0.045,0.000,0.047,0,0,1121300,
+releases_clean_6a7ab45,2026-12-23,6a7ab45,clean checkout make signoff --release: release 1.0 (SIGNOFF PASS; own checks pass; stopped in release 1.1's views),0.045,0.000,0.047,0,0,1120700,
+release_1_1_census_attempt3,2026-12-23,6a7ab45,eco stages at 7 threads on that release 1.0; frozen+goals -v: nets_rerouted 67 of 66; census: 66 nets and fill laid anew (330 out 202 in),,,,,,,
+release_1_1_attempt4,2026-12-23,88a6ed0,eco with release 1.0's fill kept (171 shapes out none in); census 77 of 77; frozen+goals: nets_rerouted 67 of 66; signoff --record: SIGNOFF OPEN on the tool: row alone,0.045,0.000,0.047,0,0,1121300,
+releases_one_commit_1_0,2026-12-24,a507799,clean checkout make signoff --release from one commit: release 1.0 (SIGNOFF PASS; own checks pass),0.045,0.000,0.047,0,0,1120700,
+releases_one_commit_1_1,2026-12-24,a507799,clean checkout make signoff --release from one commit: release 1.1 (SIGNOFF FAIL on goals:nets_rerouted 67 of 66 alone; tool: row; census 77 of 77; own checks pass),0.045,0.000,0.047,0,0,1121300,
