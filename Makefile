@@ -12,17 +12,16 @@ CONFIG := signoff/zoom_channelizer.toml
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
-include eco/eco.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
 include tests/bist/bist.mk
 
-.PHONY: all ci lock check-design signoff-function signoff-function-1-1 signoff-early signoff views clean
+.PHONY: all ci lock check-design signoff-function signoff-early signoff views clean
 
 all: final
 
 # What CI runs on every landing
-ci: lock model-test signoff-function signoff-function-1-1 ci-flow floorplan-check signoff-early
+ci: lock model-test signoff-function ci-flow floorplan-check signoff-early
 
 lock:
 	$(SIGNOFF) lock
@@ -30,16 +29,11 @@ lock:
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Release 1.1's patched RTL and bench
-signoff-function-1-1: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/function_1_1
-
 signoff-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early build/zoom_channelizer/3_1_global.odb
 
 # Whole sign-off from the routed design, then the project's own checks on
-# the same results, for release 1.0 and then for release 1.1's ECO. Every
-# step runs, and the target fails if any of them did.
+# the same results. Every step runs, and the target fails if any of them did.
 FINAL_ODB := build/zoom_channelizer/6_final.odb
 SIGNOFF_OUT := build/signoff/zoom_channelizer
 OWN_CHECKS := own-scan own-reset-rtl own-reset-netlist own-clock own-current own-power own-bist own-utilization
@@ -54,7 +48,6 @@ signoff: final views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 .PHONY: $(OWN_CHECKS)

@@ -6,7 +6,7 @@ ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_OUT := $(ECO_DIR)/synth
 ECO_FLOW_OUT := $(ECO_DIR)/$(FLOW_DESIGN)
-ECO_CONFIG := signoff/zoom_channelizer_1_1.toml
+ECO_CONFIG := eco/zoom_channelizer_1_1.toml
 
 .PHONY: eco-source eco-synth
 

@@ -2,7 +2,9 @@
 // Entry 0 is the output register itself, and a transfer moves every entry
 // down by one, so the stream ports come straight from flip-flops and stay
 // still while the spectrometer stalls. A result that finds all four entries
-// taken, with no transfer in the same cycle, is dropped and reported.
+// taken, with no transfer in the same cycle, is dropped and reported. The
+// FIFO also reports how many results it holds and the highest such count
+// since the last clear.
 module zc_output_fifo (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,7 +19,11 @@ module zc_output_fifo (
   output logic [5:0]  out_context,
   input  logic        out_ready,
 
-  output logic        overflow
+  output logic        overflow,
+
+  input  logic        clear_peak,
+  output logic [2:0]  level,
+  output logic [2:0]  peak
 );
 
   localparam int DEPTH = 4;
@@ -31,6 +37,7 @@ module zc_output_fifo (
   logic             pop;
   logic             push;
   logic [DEPTH-1:0] shifted;
+  logic [DEPTH-1:0] peak_occupied;
 
   // A result that finds no free entry after the shift is simply not stored
   assign pop = occupied[0] & out_ready;
@@ -48,6 +55,23 @@ module zc_output_fifo (
       occupied <= occupied_next;
     end
   end
+
+  // Level and peak
+  // The peak is kept as a thermometer code too, so the highest level is the
+  // OR of every level since the clear. A clear takes the level of its own
+  // cycle's update as the first level after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_occupied <= '0;
+    end else if (clear_peak) begin
+      peak_occupied <= occupied_next;
+    end else begin
+      peak_occupied <= peak_occupied | occupied_next;
+    end
+  end
+
+  assign level = {occupied[3], occupied[1] & ~occupied[3], (occupied[0] & ~occupied[1]) | (occupied[2] & ~occupied[3])};
+  assign peak = {peak_occupied[3], peak_occupied[1] & ~peak_occupied[3], (peak_occupied[0] & ~peak_occupied[1]) | (peak_occupied[2] & ~peak_occupied[3])};
 
   // Entries
   // The new result goes to the first entry that is free after the shift.

@@ -35,6 +35,9 @@ module zc_sample_control (
 
   input  logic        overflow_event,
   input  logic        drop_event,
+  input  logic [2:0]  fifo_level,
+  input  logic [2:0]  fifo_peak,
+  output logic        clear_status,
 
   input  logic        bist_busy,
   input  logic        bist_done,
@@ -65,7 +68,6 @@ module zc_sample_control (
   logic        want_clear_status;
   logic        run_seen;
   logic        command_error;
-  logic        clear_status;
   logic [15:0] overflow_count;
   logic [15:0] drop_count;
   logic        host_upper;
@@ -98,8 +100,8 @@ module zc_sample_control (
   end
 
   // Register values
-  assign status_value = {22'd0, sticky_drop, sticky_overflow, 3'd0, |bist_result, sticky_bist_done,
-                         bist_busy, schedule_empty, sequencer_running};
+  assign status_value = {16'd0, fifo_peak, fifo_level, sticky_drop, sticky_overflow, 3'd0, |bist_result,
+                         sticky_bist_done, bist_busy, schedule_empty, sequencer_running};
 
   always_comb begin
     case (offset)

@@ -123,6 +123,9 @@ module zoom_channelizer #(
   logic [7:0][63:0] ctx_wdata;
   logic [7:0][63:0] ctx_rdata;
   logic        overflow;
+  logic        clear_status;
+  logic [2:0]  fifo_level;
+  logic [2:0]  fifo_peak;
 
   // March
   logic        bist_start;
@@ -369,7 +372,10 @@ module zoom_channelizer #(
     .out_data       (out_data),
     .out_context    (out_context),
     .out_ready      (out_ready),
-    .overflow       (overflow)
+    .overflow       (overflow),
+    .clear_peak     (clear_status),
+    .level          (fifo_level),
+    .peak           (fifo_peak)
   );
 
   // March controller
@@ -424,6 +430,9 @@ module zoom_channelizer #(
     .host_rdata        (host_rdata),
     .overflow_event    (overflow),
     .drop_event        (drop_pulse),
+    .fifo_level        (fifo_level),
+    .fifo_peak         (fifo_peak),
+    .clear_status      (clear_status),
     .bist_busy         (bist_busy),
     .bist_done         (bist_done),
     .bist_result       (bist_result),

@@ -29,6 +29,8 @@ package zc_tb_pkg;
   localparam int STATUS_BIST_FAIL      = 4;
   localparam int STATUS_OVERFLOW       = 8;
   localparam int STATUS_INPUT_DROP     = 9;
+  localparam int STATUS_FIFO_LEVEL     = 10;
+  localparam int STATUS_FIFO_PEAK      = 13;
 
   localparam logic [31:0] COMMAND_START_BIST     = 32'h1;
   localparam logic [31:0] COMMAND_CLEAR_CONTEXTS = 32'h2;
