@@ -37,17 +37,10 @@ set_output_delay {*}$fabric_outside -max 9.0 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # Fabric reset
-# The system releases rst_fabric_n synchronously to clk_fabric, so its
-# arrival counts from the fabric clock's mean arrival, and its removal at the
-# fabric registers is timed like an AHB input's hold. The same port clears
-# the two stages that carry it into the sample domain, where it is
-# asynchronous, so every path from it keeps the crossing's 7.5 ns bound in
-# place of a clocked budget; into the fabric domain that is tighter than the
-# 11 ns an AHB input leaves. Only those two stages drop the removal check.
-set fabric_reset_stages [get_cells u_fabric_reset_sample.stage*]
-set_input_delay {*}$fabric_outside 0.0 [get_ports rst_fabric_n]
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_fabric_n]
-set_false_path -hold -from [get_ports rst_fabric_n] -to $fabric_reset_stages
+# The system releases rst_fabric_n synchronously to clk_fabric, and it clears
+# fabric registers only, so it is timed like an AHB input, removal included.
+set_input_delay {*}$fabric_outside -max 9.0 [get_ports rst_fabric_n]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports rst_fabric_n]
 
 # Sample reset
 # rst_sample_n asserts asynchronously and is released through a synchronizer,

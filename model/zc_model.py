@@ -91,8 +91,8 @@ class Filterbank:
                 stored = self.history[pol][branch]
                 past = [stored[k - 1] if k <= self.age else (0, 0) for k in range(1, PFB_TAPS)]
                 taps = [samples[pol][branch]] + past
-                acc_i = sum(coef[16 * k + branch] * taps[k][0] for k in range(PFB_TAPS))
-                acc_q = sum(coef[16 * k + branch] * taps[k][1] for k in range(PFB_TAPS))
+                acc_i = sum(coef[16 * k + 15 - branch] * taps[k][0] for k in range(PFB_TAPS))
+                acc_q = sum(coef[16 * k + 15 - branch] * taps[k][1] for k in range(PFB_TAPS))
                 outputs[pol][branch] = (
                     saturate((acc_i + 256) >> 9, 18, "pfb", events),
                     saturate((acc_q + 256) >> 9, 18, "pfb", events),

@@ -111,7 +111,7 @@ module zc_ahb_slave (
   assign cross_run = run;
   assign cross_data = commit ? {ahb_hwdata, lower_data} : {32'd0, ahb_hwdata};
 
-  // Sample reset, one more flop so that the decisions below see a settled level
+  // Sample reset level, one edge after the crossing has dropped its request
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_up <= 1'b1;

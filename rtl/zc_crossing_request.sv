@@ -2,9 +2,10 @@
 // A start raises the request with the access held in registers that have no
 // reset, so a fabric reset after the sample side has seen the request still
 // leaves it the address and data. The acknowledge comes back through a
-// two-flop synchronizer, and its rise delivers the response. Either reset
-// clears this half: the fabric reset directly and the sample reset through
-// its synchronizer in this domain.
+// two-flop synchronizer, and its rise delivers the response. The fabric reset
+// clears this half directly. The sample reset arrives already synchronized to
+// our clock and drops the request at a clock edge, so that the response and
+// the slave's state always change together.
 module zc_crossing_request (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,16 +28,13 @@ module zc_crossing_request (
   input  logic        acknowledge
 );
 
-  logic half_rst_n;
   logic acknowledge_sync;
   logic launch;
   logic held_clk;
 
-  assign half_rst_n = rst_n & sample_rst_n;
-
   zc_sync_2ff #(.WIDTH(1)) u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (half_rst_n),
+    .rst_n (rst_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
@@ -45,8 +43,10 @@ module zc_crossing_request (
   assign response = request & acknowledge_sync;
   assign launch = start & idle;
 
-  always_ff @(posedge clk or negedge half_rst_n) begin
-    if (!half_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else if (!sample_rst_n) begin
       request <= 1'b0;
     end else if (launch) begin
       request <= 1'b1;

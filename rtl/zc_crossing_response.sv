@@ -1,13 +1,14 @@
 // Sample half of the register crossing: acts once on each request and
 // acknowledges it with the response held.
-// The sample reset holds the fabric half in reset for longer than this one,
-// so every request seen here has risen after our own reset. The access is
-// copied on acceptance and always finished, even when a fabric reset comes
-// in between; the acknowledge is then left out, because nobody waits for it.
+// Every register here is cleared by the sample reset alone. The fabric
+// reset reaches this half only as the request falling: the access that was
+// accepted is still finished, but a requester that has let go gets no
+// acknowledge. After our own reset the request synchronizer reads high, so a
+// request that is still up from before the reset is never acted on; we wait
+// until we have seen it low.
 module zc_crossing_response (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        fabric_rst_n,
   input  logic        test_enable,
 
   input  logic        request,
@@ -25,37 +26,40 @@ module zc_crossing_response (
   input  logic        access_done
 );
 
-  logic half_rst_n;
   logic request_sync;
+  logic armed;
   logic busy;
   logic wanted;
   logic accept;
   logic access_clk;
 
-  assign half_rst_n = rst_n & fabric_rst_n;
-
-  zc_sync_2ff #(.WIDTH(1)) u_request_sync (
+  zc_sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) u_request_sync (
     .clk   (clk),
-    .rst_n (half_rst_n),
+    .rst_n (rst_n),
     .d     (request),
     .q     (request_sync)
   );
 
-  assign accept = request_sync & ~busy & ~acknowledge;
+  assign accept = request_sync & armed & ~busy & ~acknowledge;
 
-  // Handshake state cleared by either reset
-  always_ff @(posedge clk or negedge half_rst_n) begin
-    if (!half_rst_n) begin
+  // Handshake state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
       wanted <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
+      if (!request_sync) begin
+        armed <= 1'b1;
+      end
+
       if (accept) begin
         wanted <= 1'b1;
-      end else if (access_done) begin
+      end else if (access_done || !request_sync) begin
         wanted <= 1'b0;
       end
 
-      if (access_done && wanted) begin
+      if (access_done && wanted && request_sync) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
@@ -63,7 +67,7 @@ module zc_crossing_response (
     end
   end
 
-  // Access in progress, cleared by the sample reset alone
+  // Access in progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;

@@ -145,7 +145,7 @@ module zc_pfb
       tap_sample[k] <= past[k-1];
     end
     for (int k = 0; k < 4; k++) begin
-      tap_coef[k] <= 18'(pfb_coef(16 * k + int'(wait_pos[2][4:1])));
+      tap_coef[k] <= 18'(pfb_coef(16 * k + 15 - int'(wait_pos[2][4:1])));
     end
   end
 

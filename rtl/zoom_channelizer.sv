@@ -42,8 +42,8 @@ module zoom_channelizer #(
 
   // Resets
   logic sample_rst_n;
-  logic fabric_rst_sample_n;
   logic sample_rst_fabric_n;
+  logic sample_up_fabric;
 
   // Input, filterbank and FFT
   logic        accept_enable;
@@ -179,18 +179,22 @@ module zoom_channelizer #(
     .rst_n_out (sample_rst_n)
   );
 
-  zc_reset_sync u_fabric_reset_sample (
-    .clk       (clk_sample),
-    .rst_n_in  (rst_fabric_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (fabric_rst_sample_n)
-  );
-
+  // The sample reset in the fabric domain. The reset synchronizer stretches
+  // any pulse past a fabric clock edge, and the two flops after it make the
+  // level change only at those edges, because it clears no fabric register
+  // itself.
   zc_reset_sync u_sample_reset_fabric (
     .clk       (clk_fabric),
     .rst_n_in  (rst_sample_n),
     .scan_mode (scan_mode),
     .rst_n_out (sample_rst_fabric_n)
+  );
+
+  zc_sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) u_sample_up_sync (
+    .clk   (clk_fabric),
+    .rst_n (rst_fabric_n),
+    .d     (sample_rst_fabric_n),
+    .q     (sample_up_fabric)
   );
 
   // Control bits across the domains
@@ -448,7 +452,7 @@ module zoom_channelizer #(
   zc_crossing_request u_crossing_request (
     .clk           (clk_fabric),
     .rst_n         (rst_fabric_n),
-    .sample_rst_n  (sample_rst_fabric_n),
+    .sample_rst_n  (sample_up_fabric),
     .test_enable   (scan_enable),
     .start         (cross_start),
     .start_address (cross_address),
@@ -468,7 +472,6 @@ module zoom_channelizer #(
   zc_crossing_response u_crossing_response (
     .clk            (clk_sample),
     .rst_n          (sample_rst_n),
-    .fabric_rst_n   (fabric_rst_sample_n),
     .test_enable    (scan_enable),
     .request        (request),
     .held_address   (held_address),
@@ -488,7 +491,7 @@ module zoom_channelizer #(
   zc_ahb_slave u_ahb_slave (
     .clk            (clk_fabric),
     .rst_n          (rst_fabric_n),
-    .sample_rst_n   (sample_rst_fabric_n),
+    .sample_rst_n   (sample_up_fabric),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),

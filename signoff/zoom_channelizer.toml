@@ -105,20 +105,13 @@ reason = "held by the sample side while the acknowledge is high; the fabric side
 scheme = "reset"
 from = ["rst_sample_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the reset synchronizers of each domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_fabric_n"]
-to = ["u_fabric_reset_sample.stage1", "u_fabric_reset_sample.stage2"]
-modes = ["func"]
-reason = "released into the sample domain through its reset synchronizer"
+reason = "asserted asynchronously and released through the reset synchronizer of each domain; in the fabric domain a two-flop synchronizer follows, so that the level clears no fabric register asynchronously"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_fabric_n"]
 modes = ["func"]
-reason = "the AHB-Lite bus reset, released synchronously to clk_fabric by the system, clears the fabric registers directly; its paths keep the 7.5 ns bound"
+reason = "the AHB-Lite bus reset, released synchronously to clk_fabric by the system, clears fabric registers only and is timed like an AHB input"
 
 # The kit's extra rules take over an hour on this die; a release of over
 # 10,000 cells leaves them out too
