@@ -69,8 +69,8 @@ transfer. ``out_valid`` may rise whether or not ``out_ready`` is high.
 The results queue in a 4-entry FIFO. At the peak workload a result comes
 every 256 cycles, and one a frame (32 cycles) is the most the cascade can
 produce, which happens when many contexts with short dwells reach their
-eighth sample in one pass of the schedule. A spectrometer that takes a
-result within 32 cycles, on average, never loses one. When a result comes
+eighth sample in one pass of the schedule. A spectrometer that takes every
+result within 32 cycles of its being offered never loses one. When a result comes
 while all four entries are taken and none leaves in that cycle, the new
 result is dropped whole, the queued ones are
 kept unchanged and in order, ``OVERFLOW_COUNT`` counts it and
@@ -89,8 +89,8 @@ and changes nothing. ``htrans`` IDLE and BUSY get a zero-wait OKAY, and
 
 Registers of the fabric domain answer with no wait state. Registers that
 live in the sample domain, and the schedule, are reached through a
-handshake across the domains, which adds wait states (``ahb_hreadyout``
-low) of about two fabric cycles and four sample cycles. While the sample
+handshake across the domains, which adds six to nine wait states
+(``ahb_hreadyout`` low) at the rated clocks. While the sample
 domain is in reset, such an access gets ERROR, and so does one that is
 still waiting when a sample reset begins.
 
@@ -122,7 +122,8 @@ the save of a stop), 1
 ``SCHEDULE_EMPTY``, 2 ``BIST_BUSY``, 3 ``BIST_DONE`` (sticky), 4
 ``BIST_FAIL`` (some macro failed in the last run), 8 ``OVERFLOW`` (sticky),
 9 ``INPUT_DROP`` (sticky). ``COMMAND.CLEAR_STATUS`` clears the sticky bits
-and both counters.
+and both counters. An overflow or a drop in the clear's own cycle counts
+after the clear.
 
 From release 1.1, ``STATUS`` also reports the output FIFO's occupancy. In
 release 1.0 these bits read 0.
@@ -147,8 +148,9 @@ counts in ``OVERFLOW_COUNT``. A sample reset clears it to 0 with the FIFO.
 
 ``ahb_irq`` is high while a sticky bit of ``STATUS`` (OVERFLOW,
 INPUT_DROP, BIST_DONE) is set and its bit in ``IRQ_ENABLE`` is set. The
-sticky bits reach the fabric domain through two-flop synchronizers, so the
-interrupt follows them by up to three fabric cycles.
+sticky bits reach the fabric domain through two-flop synchronizers, so
+``ahb_irq`` changes at the third or fourth ``clk_fabric`` edge after a sticky
+bit changes.
 
 ``COMMAND`` performs the bits written as 1, in the order CLEAR_STATUS,
 CLEAR_CONTEXTS, START_BIST. START_BIST meets an ERROR condition when
@@ -158,7 +160,8 @@ holds a context. If any bit written as 1 meets its condition, the whole
 write gets ERROR and no bit acts. ``RUN`` counts as set when it was set as
 the request was made or is still set in the sample domain. With ``RUN`` clear and
 the sequencer still finishing its slot, START_BIST is accepted and the
-march waits until the slot has been saved.
+march waits until the slot has been saved. A BIST runs from the acceptance
+of START_BIST to its end, so ``RUN`` set in the meantime starts nothing.
 
 Schedule window
 ~~~~~~~~~~~~~~~
