@@ -112,6 +112,12 @@ In ``switch`` the two entries of schedule B must be committed while frames
 follow the X samples at positions 3,210 and 9,662, where a Y is due, so
 both are dropped and the results equal those of ``short``.
 
+In ``stopband`` the slots on channel 0 carry the Y tone in band and the X
+tone 3.2 channels away, and the slots on channel 3 the other way round. Each
+context's first slot (8 results) holds the cascade's settling. From its
+second slot on, the model gives an in-band tone of 14,123 to 14,130 and a
+leak of at most 2.0 (77 dB down).
+
 The stimulus is deterministic. Noise is drawn 10 bits at a time from
 Python's ``random.Random`` with a fixed seed for each case, and the tones
 are made with the NCO table, so a case is the same on every machine. To
@@ -134,7 +140,10 @@ FFT                                    4,000 random vectors against ``numpy.fft`
                                        at each position against the bias of the floors. A tone in each bin
                                        lands at ``bitrev4(c)``, alone and through the filterbank
 Filterbank                             the DC gain of every branch in frames 0 to 5, and that arbitrary old
-                                       history memory gives the same outputs as zero history
+                                       history memory gives the same outputs as zero history. An impulse at
+                                       each lag is weighted with the prototype tap of that lag, and every
+                                       channel's impulse response through the FFT is at least 60 dB down two
+                                       or more channels from its centre
 Halfband                               DC gain of exactly one at 7 and 11 taps, and at least 34 dB (11
                                        taps) or 32 dB (7 taps) of rejection from 0.4 to 0.5 of the input rate
 NCO and mixer                          the table against the sine in every quadrant, and the direction of
@@ -147,9 +156,13 @@ Saturation                             a constructed input that takes each clamp
 Context, schedule, drop                packing round trip, wrap at the last flag or the count, schedule B
                                        read times, and the drop rule
 Cases and coefficients                 the package and every case regenerated and compared byte for byte,
-                                       file formats and result counts
+                                       file formats and result counts, and the leak in ``stopband``
 =====================================  =====================================================================
 
 The FFT bound over inputs of up to 2^16 is at most 2.95 LSB on either part
 (the propagated interval). The largest error that the test's 4,000 vectors
 give is 2.18 LSB.
+
+The window that the filterbank applies is at least 85.3 dB down two or more
+channels from its centre. Through the FFT the worst channel (channel 2) is
+71.8 dB down, limited by the FFT's rounding.

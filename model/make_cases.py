@@ -28,11 +28,12 @@ def constant(frames, value):
     return [(pol, value, value) for _ in range(frames * FRAME // 2) for pol in (0, 1)]
 
 
-def tone(frames, step, amplitude, y_offset):
+def tone(frames, step, amplitude, y_offset, y_step=None):
+    steps = (step, step if y_step is None else y_step)
     samples = []
     for m in range(frames * FRAME // 2):
         for pol, offset in ((0, 0), (1, y_offset)):
-            cosine, sine = zc_model.nco((m * step + offset) & MASK32)
+            cosine, sine = zc_model.nco((m * steps[pol] + offset) & MASK32)
             samples.append((pol, (amplitude * cosine + 16384) >> 15, (amplitude * sine + 16384) >> 15))
     return samples
 
@@ -81,6 +82,16 @@ def case_retune():
     return dict(samples=tone(4 * 128 + 4, step, 300, 1 << 30), schedule=schedule)
 
 
+def case_stopband():
+    # X carries a tone 3.2 channels above the centre of channel 0, and Y one
+    # 0.2 above it. Each slot sees one tone in its channel and one at least
+    # 2.8 channels away, and both turn by 0.2 of a turn a frame in either
+    # channel, so the mixer brings the leak to DC along with the tone.
+    word = 0x33333333
+    schedule = [Entry(0, 0, word, 64), Entry(1, 3, word, 64, True)]
+    return dict(samples=tone(2 * 128 + 4, word, 500, 0, word >> 4), schedule=schedule)
+
+
 def case_overflow():
     fws = words(64, 104)
     schedule = mark_last([Entry(k, (7 * k) % 16, fws[k], 1) for k in range(64)])
@@ -123,6 +134,7 @@ CASES = {
     "dwell1": (case_dwell1, "16 contexts at dwell 1 on channels 0 and 15, slots back to back"),
     "tone": (case_tone, "Constant 511 on I and Q, NCO at 45 degrees a frame (headroom)"),
     "retune": (case_retune, "Tone in channel 3, context 5 retuned by 2^21 (phase on resume)"),
+    "stopband": (case_stopband, "Tones at 0.2 (Y) and 3.2 (X) channels, slots on channels 0 and 3 (stopband)"),
     "overflow": (case_overflow, "64 contexts at dwell 1, all emitting in pass 8, one result a frame"),
     "switch": (case_switch, "Schedule B replaces entries 3 and 4 from frame 384"),
     "drop": (case_drop, "Case short with two extra X samples, so its results equal short's"),

@@ -168,20 +168,82 @@ class FftTest(unittest.TestCase):
                 self.assertGreater(max(magnitudes), 400 * 256 * 0.93 / 8)
 
 
+def branch_output(branch, samples):
+    """The specification's filter output, samples[k] taken k frames earlier (missing ones zero)."""
+    coef = zc_model.COEF["PFB_COEF"]
+    acc = sum(coef[16 * k + 15 - branch] * value for k, value in enumerate(samples))
+    return max(-(1 << 17), min((1 << 17) - 1, (acc + 256) >> 9))
+
+
+def impulse_responses():
+    """Filterbank output and FFT spectrum of X for a 511 impulse, by lag behind the frame's newest sample.
+
+    Also returns the number of outputs that the impulse reached outside its own branch.
+    """
+    window = [None] * 64
+    spectra = [None] * 64
+    stray = 0
+    for branch in range(16):
+        filterbank = zc_model.Filterbank()
+        for n in range(4):
+            frame = [[(0, 0)] * 16 for _ in range(2)]
+            if n == 0:
+                frame[0][branch] = (511, 0)
+            outputs = filterbank.frame(frame)
+            lag = 16 * n + 15 - branch
+            window[lag] = outputs[0][branch]
+            spectra[lag] = zc_model.fft16(outputs[0])
+            stray += sum(1 for pol in range(2) for p in range(16)
+                         if (pol, p) != (0, branch) and outputs[pol][p] != (0, 0))
+    return window, spectra, stray
+
+
+def stopband_db(response, channel):
+    """Highest response two or more channels from the channel's centre, in dB against the centre.
+
+    response[i] is taken at i / len(response) cycles a sample.
+    """
+    size = len(response)
+    offset = (numpy.arange(size) * 16 / size - channel + 8) % 16 - 8
+    centre = response[channel * size // 16]
+    return 20 * math.log10(response[numpy.abs(offset) >= 2].max() / centre)
+
+
 class FilterbankTest(unittest.TestCase):
     def test_dc_gain(self):
-        coef = zc_model.COEF["PFB_COEF"]
         filterbank = zc_model.Filterbank()
         frame = [[(511, 511)] * 16 for _ in range(2)]
         for n in range(6):
             outputs = filterbank.frame(frame)
             for pol in range(2):
                 for p in range(16):
-                    partial = sum(coef[16 * k + p] for k in range(min(n, 3) + 1))
-                    self.assertEqual(outputs[pol][p], ((511 * partial + 256) >> 9,) * 2, (n, pol, p))
+                    expected = branch_output(p, [511] * (min(n, 3) + 1))
+                    self.assertEqual(outputs[pol][p], (expected, expected), (n, pol, p))
                     if n >= 3:
                         gain = outputs[pol][p][0] / (511 * 256)
                         self.assertTrue(0.935 <= gain <= 0.983, (p, gain))
+
+    def test_window_is_prototype(self):
+        # The sample L places older than the newest of its frame and
+        # polarization must be weighted with prototype tap L.
+        coef = zc_model.COEF["PFB_COEF"]
+        window, _, stray = impulse_responses()
+        response = numpy.abs(numpy.fft.fft([value[0] for value in window], 4096))
+        self.assertLessEqual(stopband_db(response, 0), -80)
+        self.assertEqual(stray, 0)
+        for lag in range(64):
+            self.assertEqual(window[lag], ((511 * coef[lag] + 256) >> 9, 0), lag)
+
+    def test_channel_stopband(self):
+        # A tone at frequency f reaches channel c with the transform of the
+        # channel's impulse response at f, so every channel must keep 60 dB
+        # of rejection two or more channels from its centre.
+        _, spectra, _ = impulse_responses()
+        for channel in range(16):
+            impulse = [complex(*spectra[lag][zc_model.bitrev4(channel)]) for lag in range(64)]
+            response = numpy.abs(numpy.fft.fft(impulse, 4096))
+            self.assertEqual(int(numpy.argmax(response)), channel * 256, channel)
+            self.assertLessEqual(stopband_db(response, channel), -60, channel)
 
     def test_history_age_hides_old_memory(self):
         generator = random.Random(11)
@@ -314,16 +376,23 @@ class ResumeTest(unittest.TestCase):
 
 class SaturationTest(unittest.TestCase):
     def test_filterbank(self):
+        # Every tap against the sign of its coefficient, in the branch whose
+        # coefficients have the largest magnitudes
+        coef = zc_model.COEF["PFB_COEF"]
+        weights = [[coef[16 * k + 15 - p] for k in range(4)] for p in range(16)]
+        branch = max(range(16), key=lambda p: sum(abs(c) for c in weights[p]))
+        taps = [511 if c < 0 else -512 for c in weights[branch]]
+        raw = (sum(c * value for c, value in zip(weights[branch], taps)) + 256) >> 9
+        self.assertLess(raw, -(1 << 17))
+
         filterbank = zc_model.Filterbank()
         events = collections.Counter()
-        for value in (511, -512, -512, 0):
+        for n in range(4):
             frame = [[(0, 0)] * 16 for _ in range(2)]
-            frame[0][0] = (value, 0)
+            frame[0][branch] = (taps[3 - n], 0)
             outputs = filterbank.frame(frame, events)
-        coef = zc_model.COEF["PFB_COEF"]
-        raw = (coef[16] * -512 + coef[32] * -512 + coef[48] * 511 + 256) >> 9
-        self.assertLess(raw, -(1 << 17))
-        self.assertEqual(outputs[0][0], (-(1 << 17), 0))
+            self.assertEqual(outputs[0][branch], (branch_output(branch, taps[3 - n:]), 0), n)
+        self.assertEqual(outputs[0][branch], (-(1 << 17), 0))
         self.assertEqual(events["pfb"], 1)
 
     def test_twiddle(self):
@@ -488,7 +557,7 @@ class CaseTest(unittest.TestCase):
 
     def test_case_files(self):
         expected_counts = {"workload": 128, "short": 64, "dwell1": 128, "tone": 32, "retune": 64,
-                           "overflow": 64, "switch": 144, "drop": 64}
+                           "stopband": 32, "overflow": 64, "switch": 144, "drop": 64}
         widths = {"params.hex": 8, "samples.hex": 6, "schedule.hex": 16, "expected.hex": 18,
                   "schedule_b.hex": 18}
         for name, count in expected_counts.items():
@@ -513,6 +582,24 @@ class CaseTest(unittest.TestCase):
         short = (ROOT / "tests" / "cases" / "short" / "expected.hex").read_text()
         drop = (ROOT / "tests" / "cases" / "drop" / "expected.hex").read_text()
         self.assertEqual(short, drop)
+
+    def test_stopband_leak(self):
+        # Slots on channel 0 have Y in band, slots on channel 3 have X. The
+        # first slot of each context holds the cascade's settling.
+        spec = make_cases.case_stopband()
+        outcome = zc_model.run(spec["samples"], spec["schedule"], taps=zc_model.design_taps())
+        channels = {entry.context: entry.channel for entry in spec["schedule"]}
+        seen = collections.Counter()
+        settled = 0
+        for result in outcome.results:
+            seen[result.context] += 1
+            if seen[result.context] <= 8:
+                continue
+            inside, outside = (result.y, result.x) if channels[result.context] == 0 else (result.x, result.y)
+            self.assertLessEqual(abs(complex(*outside)), abs(complex(*inside)) / 1000, result.frame)
+            self.assertGreater(abs(complex(*inside)), 10000, result.frame)
+            settled += 1
+        self.assertEqual(settled, 16)
 
     def test_overflow_burst_and_switch(self):
         spec = make_cases.case_overflow()
