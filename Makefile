@@ -15,13 +15,14 @@ include flow/flow.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
 include tests/bist/bist.mk
+include tests/crossing/crossing.mk
 
 .PHONY: all ci lock check-design signoff-function signoff-early signoff views clean
 
 all: final
 
 # What CI runs on every landing
-ci: lock model-test signoff-function ci-flow floorplan-check signoff-early
+ci: lock model-test signoff-function crossing-sweep ci-flow floorplan-check signoff-early
 
 lock:
 	$(SIGNOFF) lock

@@ -73,12 +73,17 @@ reading of the plan.
        clears the held data after the sample side has seen the request,
        and entry 0 is written with zeros.
      - high
-     - Each reset is synchronized into the other domain and clears both
-       halves. Held data has no reset. The sample side acts only on a
-       request that rose after its own reset released. A waiting access
-       ends with ERROR when a sample reset begins.
+     - Each half is cleared by its own domain's reset. The sample reset
+       reaches the fabric half through a reset synchronizer and a two-flop
+       synchronizer, so it drops the request at a fabric edge, and the
+       sample half follows the request level. Held data has no reset. The
+       sample side acts only on a request that it has seen low since its
+       own reset. A waiting access ends with ERROR when a sample reset
+       begins.
      - bench ``reset_phases`` (each reset alone at each phase of a
-       schedule write)
+       schedule write, and swept over the handshake), ``make
+       crossing-sweep`` (each reset across the decision edges at gate
+       level)
    * - R6
      - The fabric reset rises just after an edge and the master's write at
        the next edge is lost while a release synchronizer still holds the

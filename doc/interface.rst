@@ -208,35 +208,52 @@ from the next pass.
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
 
-Every access to a side-S register or the schedule is one four-phase
-handshake from the fabric side (request) to the sample side (acknowledge),
+Every access to a side-S register or the schedule, except a write of a
+lower word, is one four-phase handshake from the fabric side (request) to the sample side (acknowledge),
 with the address, write data and kind held in registers that have no
-reset. The sample side acts on a request that it has seen rise after its
-own reset released, and returns read data and an error flag, held while
-the acknowledge is high. ``CTRL.RUN`` reaches the sample domain through a
-two-flop synchronizer, and ``ahb_irq`` is formed in the fabric domain from
+reset. The sample side copies the held access when it accepts the request,
+and returns read data and an error flag, held while the acknowledge is
+high. ``CTRL.RUN`` reaches the sample domain through a two-flop
+synchronizer, and ``ahb_irq`` is formed in the fabric domain from
 ``IRQ_ENABLE`` and the synchronized sticky bits. Errors found in the
 fabric domain (size, alignment, unmapped address) give the two ERROR
 cycles at once. Errors found by the sample side, and those of a sample
 reset, add one wait cycle before them.
 
-=======================================================  ==============================================================
-Event                                                    Outcome
-=======================================================  ==============================================================
-sample reset before the sample side sees the request     the access gets ERROR, nothing is done
-sample reset after the sample side has acted             the access gets ERROR; a commit may have been written, but the
-                                                         reset marks the schedule empty, so it is not used
-sample reset while no access waits                       the next access that needs the sample side gets ERROR until
-                                                         the fabric side has seen the release (three fabric cycles)
-fabric reset before the sample side sees the request     nothing is done
-fabric reset after the sample side has seen the request  the access is done exactly once, with the held address and
-                                                         data; the result is not returned
-fabric reset while no access waits                       the first access after the reset is served normally
-=======================================================  ==============================================================
+Each half of the handshake is cleared by the reset of its own domain only.
+The fabric reset reaches the sample side only through the request, which
+it drops. The sample side then finishes an access that it has accepted,
+but does not acknowledge it. After its own reset the sample side accepts a
+request only once it has seen the request low, so a request left up from
+before that reset is never acted on. The sample reset reaches the fabric
+side through a reset synchronizer and a two-flop synchronizer, whose output
+drops the request at a ``clk_fabric`` edge and ends a waiting access with
+ERROR.
+
+=========================================================  ============================================================
+Event                                                      Outcome
+=========================================================  ============================================================
+sample reset before the sample side accepts the request    the access gets ERROR, nothing is done
+sample reset after the sample side has accepted it         the access gets ERROR, or OKAY in the window given below; a
+                                                           commit may have been written, but the reset marks the
+                                                           schedule empty, so it is not used
+sample reset while no access waits                         the next access that needs the sample side gets ERROR until
+                                                           the fabric side has seen the release (five fabric cycles)
+fabric reset before the sample side accepts the request    nothing is done
+fabric reset after the sample side has accepted it         the access is done exactly once, with the held address and
+                                                           data; the result is not returned
+fabric reset at any phase                                  the first access after the reset is served normally, also
+                                                           one that needs the sample side
+=========================================================  ============================================================
 
 An AHB transfer in the first cycle after ``rst_fabric_n`` rises is taken
-and answered. A transfer that needs the sample side in the first three
-fabric cycles after ``rst_sample_n`` rises gets ERROR. Registers of the
+and answered. A transfer that needs the sample side and is taken in the
+first five fabric cycles after ``rst_sample_n`` rises gets ERROR, and one
+taken from the seventh cycle on is served normally. An access that ends in
+the first four fabric cycles after ``rst_sample_n`` falls, or that is
+taken in the sixth fabric cycle after it rises, may get OKAY or ERROR.
+These cycles are counted at the ``clk_fabric`` edges that the registers
+see, the first being the first edge after the reset edge. Registers of the
 fabric domain answer normally at any time outside a fabric reset.
 
 Scan

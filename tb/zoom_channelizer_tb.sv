@@ -1255,6 +1255,7 @@ module zoom_channelizer_tb;
     wait (dispatched);
     if (test_name == "reset_phases") begin
       test_reset_phases();
+      test_reset_race();
       finish_run();
     end
   end
@@ -1735,6 +1736,292 @@ module zoom_channelizer_tb;
                                                                trials_written));
     $display("NOTE reset phases: sample reset sweep %0d errors, fabric reset sweep %0d commits done", trials_error,
              trials_written);
+  endtask
+
+  // Run 5, second part: each reset at every phase of a side-S access
+  // Each reset falls at 120 instants 2.5 ns apart, from the address phase of
+  // a STATUS read, a COMMAND write with no bit and a commit to 15 fabric
+  // cycles later. After a sample reset a STATUS read is taken in one of the
+  // first eight fabric cycles after the release, and after a fabric reset a
+  // SCHEDULE_COUNT read in the first one. The windows checked are those of
+  // the interface document: an OKAY may end at most RACE_OKAY_CYCLES fabric
+  // cycles after rst_sample_n falls, and a transfer taken in fabric cycle
+  // RACE_UNSURE_CYCLE after it rises may get either answer, those before it
+  // ERROR and those after it OKAY. Here the last OKAY ends in the third
+  // cycle after the fall. The fourth is allowed because in silicon the
+  // acknowledge's synchronizer may still catch the acknowledge as the reset
+  // clears it.
+  localparam int RACE_STEPS = 120;
+  localparam real RACE_STEP_NS = 2.5;
+  localparam int RACE_OKAY_CYCLES = 4;
+  localparam int RACE_UNSURE_CYCLE = 6;
+
+  // The sample side takes a request at the first sample edge that sees it,
+  // and the phase of that edge differs from one attempt to the next. So a
+  // commit left undone by a reset may follow one done by an earlier reset,
+  // but not by more than this.
+  localparam real RACE_SAMPLE_SPREAD_NS = 10.0;
+
+  // Fabric edges after from_ps up to and including to_ps
+  function automatic int fabric_edges(input longint from_ps, input longint to_ps);
+    return int'((to_ps - fabric_first_ps + fabric_period_ps) / fabric_period_ps
+                - (from_ps - fabric_first_ps + fabric_period_ps) / fabric_period_ps);
+  endfunction
+
+  task automatic test_reset_race();
+    ahb_transfer_t list[$];
+    logic [63:0] word;
+    logic [63:0] old_word;
+    logic [63:0] after;
+    logic [31:0] count_first;
+    longint fall_ps;
+    longint end_ps;
+    longint rise_ps;
+    longint drive_ps;
+    real delay;
+    int edges;
+    int cycle;
+    int entry;
+    bit written;
+    real written_first;
+    int okay_last;
+    int error_last;
+    int probe_error [10];
+    int probe_okay [10];
+    int register_waits_min;
+    int register_waits_max;
+    int schedule_waits_min;
+    int schedule_waits_max;
+    int commit_waits_min;
+    int commit_waits_max;
+    int done_count;
+    logic answer;
+
+    // Wait states on an idle bus, the clocks at every phase
+    register_waits_min = 1000;
+    register_waits_max = 0;
+    schedule_waits_min = 1000;
+    schedule_waits_max = 0;
+    commit_waits_min = 1000;
+    commit_waits_max = 0;
+    for (int k = 0; k < 40; k++) begin
+      write_expect(entry_lower(0), 32'h0F0F_0000, 1'b0, "reset race, lower word");
+      list.delete();
+      list.push_back(ahb_transfer(entry_upper(0), 1'b1, upper_word(3, 2, 9, 1'b1)));
+      u_ahb.align();
+      bus_run(list);
+      commit_waits_min = int'(list[0].waits) < commit_waits_min ? int'(list[0].waits) : commit_waits_min;
+      commit_waits_max = int'(list[0].waits) > commit_waits_max ? int'(list[0].waits) : commit_waits_max;
+      check(list[0].done && list[0].resp == 1'b0, "reset race, commit on an idle bus not OKAY");
+      fabric_cycles(2 + k % 5);
+      list.delete();
+      list.push_back(ahb_transfer(REG_STATUS, 1'b0, 32'h0));
+      u_ahb.align();
+      bus_run(list);
+      register_waits_min = int'(list[0].waits) < register_waits_min ? int'(list[0].waits) : register_waits_min;
+      register_waits_max = int'(list[0].waits) > register_waits_max ? int'(list[0].waits) : register_waits_max;
+      fabric_cycles(2 + k % 3);
+      list.delete();
+      list.push_back(ahb_transfer(entry_upper(0), 1'b0, 32'h0));
+      u_ahb.align();
+      bus_run(list);
+      schedule_waits_min = int'(list[0].waits) < schedule_waits_min ? int'(list[0].waits) : schedule_waits_min;
+      schedule_waits_max = int'(list[0].waits) > schedule_waits_max ? int'(list[0].waits) : schedule_waits_max;
+      check(list[0].done && list[0].resp == 1'b0 && list[0].rdata == upper_word(3, 2, 9, 1'b1),
+            $sformatf("reset race, schedule read 0x%08h", list[0].rdata));
+      fabric_cycles(2 + k % 4);
+    end
+    $display("NOTE reset race: wait states on an idle bus, STATUS read %0d to %0d, schedule read %0d to %0d, commit %0d to %0d",
+             register_waits_min, register_waits_max, schedule_waits_min, schedule_waits_max, commit_waits_min,
+             commit_waits_max);
+    check(register_waits_min >= 6 && schedule_waits_min >= 6 && commit_waits_min >= 6 && register_waits_max <= 9
+          && schedule_waits_max <= 9 && commit_waits_max <= 9, "reset race: wait states outside six to nine");
+
+    // Sample reset
+    okay_last = -1;
+    error_last = -1;
+    for (int k = 0; k < 10; k++) begin
+      probe_error[k] = 0;
+      probe_okay[k] = 0;
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      written_first = 1.0e6;
+      read_entry(0, old_word);
+      for (int step = 0; step < RACE_STEPS; step++) begin
+        delay = RACE_STEP_NS * step + 0.7;
+        word = {upper_word(step % 64, kind, step + 1, 1'b1), 32'hBEEF_0000 + 32'(step)};
+        list.delete();
+        if (kind == 0)
+          list.push_back(ahb_transfer(REG_STATUS, 1'b0, 32'h0));
+        if (kind == 1)
+          list.push_back(ahb_transfer(REG_COMMAND, 1'b1, 32'h0));
+        if (kind == 2) begin
+          write_expect(entry_lower(0), word[31:0], 1'b0, "reset race, lower word");
+          list.push_back(ahb_transfer(entry_upper(0), 1'b1, word[63:32]));
+        end
+        u_ahb.align();
+        fork
+          begin
+            bus_run(list);
+            end_ps = now_ps() - 1000;
+          end
+          begin
+            #(delay);
+            rst_sample_n = 1'b0;
+            fall_ps = now_ps();
+          end
+        join
+
+        // Answer against the instant of the fall
+        answer = list[0].resp;
+        edges = fabric_edges(fall_ps, end_ps);
+        check(list[0].done, $sformatf("sample reset %0.1f ns into access %0d: no answer", delay, kind));
+        if (end_ps > fall_ps && list[0].resp == 1'b0) begin
+          okay_last = edges > okay_last ? edges : okay_last;
+          check(edges <= RACE_OKAY_CYCLES, $sformatf("sample reset %0.1f ns into access %0d: OKAY %0d fabric cycles later",
+                                                     delay, kind, edges));
+        end
+        if (end_ps > fall_ps && list[0].resp == 1'b1)
+          error_last = edges > error_last ? edges : error_last;
+        if (kind == 0 && list[0].resp == 1'b0)
+          check((list[0].rdata & 32'h0000_001D) == 32'h0, $sformatf("sample reset race, STATUS 0x%08h", list[0].rdata));
+
+        // Release at a varied phase, then a transfer in one of the first cycles
+        sample_cycles(6);
+        @(posedge clk_fabric);
+        #(0.5 + 2.3 * (step % 8));
+        rst_sample_n = 1'b1;
+        rise_ps = now_ps();
+        cycle = 1 + (step + 3 * kind) % 8;
+        if (cycle > 1) begin
+          repeat (cycle - 1) @(posedge clk_fabric);
+          #1;
+        end
+        drive_ps = now_ps();
+        cycle = fabric_edges(rise_ps, drive_ps) + 1;
+        list.delete();
+        list.push_back(ahb_transfer(REG_STATUS, 1'b0, 32'h0));
+        bus_run(list);
+        check(list[0].done, $sformatf("STATUS read in fabric cycle %0d after the sample reset: no answer", cycle));
+        if (list[0].resp == 1'b1)
+          probe_error[cycle]++;
+        else
+          probe_okay[cycle]++;
+        if (cycle < RACE_UNSURE_CYCLE)
+          check(list[0].resp == 1'b1, $sformatf("STATUS read in fabric cycle %0d after the sample reset: OKAY", cycle));
+        if (cycle > RACE_UNSURE_CYCLE)
+          check(list[0].resp == 1'b0, $sformatf("STATUS read in fabric cycle %0d after the sample reset: ERROR", cycle));
+
+        // Restart state, and the commit done or not
+        fabric_cycles(4);
+        read_value(REG_STATUS, 32'h2, 32'h2, "reset race, schedule marked empty");
+        if (kind == 2) begin
+          read_entry(0, after);
+          written = after == (word & 64'h83FF_FFFF_FFFF_FFFF);
+          check(written || after == old_word, $sformatf("sample reset %0.1f ns into a commit: entry 0 holds %h",
+                                                      delay, after));
+          if (answer == 1'b0)
+            check(written, $sformatf("sample reset %0.1f ns into a commit: OKAY but not written", delay));
+          if (delay < 55.0)
+            check(!written, $sformatf("sample reset %0.1f ns into a commit, before the request: written", delay));
+          if (delay > written_first + RACE_SAMPLE_SPREAD_NS)
+            check(written, $sformatf("sample reset %0.1f ns into a commit: not written, one at %0.1f ns was", delay,
+                                     written_first));
+          if (written && delay < written_first)
+            written_first = delay;
+          old_word = after;
+        end
+      end
+      check(kind != 2 || written_first < 1.0e6, "reset race: no commit written in the sample reset sweep");
+    end
+    for (int k = 1; k <= 8; k++)
+      $display("NOTE reset race: STATUS read taken in fabric cycle %0d after rst_sample_n rises: %0d ERROR, %0d OKAY",
+               k, probe_error[k], probe_okay[k]);
+    $display("NOTE reset race: after rst_sample_n falls, the last OKAY ends in fabric cycle %0d, the last ERROR in %0d",
+             okay_last, error_last);
+    check(okay_last > 0, "reset race: no OKAY ended after a sample reset fell");
+
+    // Fabric reset
+    commit_entry(0, {upper_word(3, 2, 9, 1'b1), 32'h0F0F_0000}, 1'b0, "reset race, entry 0 again");
+    entry = 1;
+    for (int kind = 0; kind < 3; kind++) begin
+      written_first = 1.0e6;
+      done_count = 0;
+      for (int step = 0; step < RACE_STEPS; step++) begin
+        delay = RACE_STEP_NS * step + 0.7;
+        word = {upper_word(step % 64, kind + 4, step + 1, 1'b0), 32'h5EED_0000 + 32'(step)};
+        list.delete();
+        if (kind == 0)
+          list.push_back(ahb_transfer(REG_STATUS, 1'b0, 32'h0));
+        if (kind == 1)
+          list.push_back(ahb_transfer(REG_COMMAND, 1'b1, 32'h0));
+        if (kind == 2) begin
+          read_entry(entry, old_word);
+          write_expect(entry_lower(entry), word[31:0], 1'b0, "reset race, lower word");
+          list.push_back(ahb_transfer(entry_upper(entry), 1'b1, word[63:32]));
+        end
+        u_ahb.align();
+        end_ps = -1;
+        fork
+          begin
+            bus_run(list);
+            if (list[0].done)
+              end_ps = now_ps() - 1000;
+          end
+          begin
+            #(delay);
+            fabric_reset_assert();
+            fall_ps = now_ps();
+          end
+        join
+        if (list[0].done)
+          done_count++;
+        answer = !(list[0].done && list[0].resp == 1'b0);
+        fabric_cycles(1);
+        fabric_reset_release();
+
+        // A side-S read taken in the first cycle after the release
+        list.delete();
+        list.push_back(ahb_transfer(REG_SCHEDULE_COUNT, 1'b0, 32'h0));
+        bus_run(list);
+        check(list[0].done && list[0].resp == 1'b0,
+              $sformatf("fabric reset %0.1f ns into access %0d: SCHEDULE_COUNT read in the first cycle after it not OKAY",
+                        delay, kind));
+        count_first = list[0].rdata;
+        if (kind != 2)
+          check(count_first == 32'(entry), $sformatf("fabric reset %0.1f ns into access %0d: SCHEDULE_COUNT %0d, expected %0d",
+                                                     delay, kind, count_first, entry));
+        if (kind == 2) begin
+          check(count_first == 32'(entry) || count_first == 32'(entry + 1),
+                $sformatf("fabric reset %0.1f ns into a commit of entry %0d: SCHEDULE_COUNT %0d", delay, entry,
+                          count_first));
+          written = count_first == 32'(entry + 1);
+          read_entry(entry, after);
+          if (written)
+            check(after == (word & 64'h83FF_FFFF_FFFF_FFFF),
+                  $sformatf("fabric reset %0.1f ns into a commit: entry %0d holds %h, expected %h", delay, entry,
+                            after, word));
+          else
+            check(after == old_word, $sformatf("fabric reset %0.1f ns into a commit, not done: entry %0d holds %h",
+                                             delay, entry, after));
+          if (answer == 1'b0 && end_ps <= fall_ps)
+            check(written, $sformatf("fabric reset %0.1f ns into a commit, after its OKAY: not written", delay));
+          if (delay < 55.0)
+            check(!written, $sformatf("fabric reset %0.1f ns into a commit, before the request: written", delay));
+          if (delay > written_first + RACE_SAMPLE_SPREAD_NS)
+            check(written, $sformatf("fabric reset %0.1f ns into a commit: not done, one at %0.1f ns was", delay,
+                                     written_first));
+          if (written && delay < written_first)
+            written_first = delay;
+          if (written)
+            entry++;
+        end
+      end
+      check(done_count > 0 && done_count < RACE_STEPS,
+            $sformatf("reset race: %0d of %0d accesses of kind %0d answered before the fabric reset", done_count,
+                      RACE_STEPS, kind));
+    end
+    expect_schedule_count(entry, "reset race, end");
   endtask
 
   // Run 6: random back-pressure on the densest stream
@@ -2222,7 +2509,67 @@ module zoom_channelizer_tb;
     check(ahb_irq == 1'b0, "ahb_irq with no sticky bit set");
   endtask
 
-  // Run 11: full-scale tone, then a retuned context
+  function automatic longint power(input logic [31:0] value);
+    longint re;
+    longint im;
+    re = longint'($signed(value[15:0]));
+    im = longint'($signed(value[31:16]));
+    return re * re + im * im;
+  endfunction
+
+  // Leak of a tone from outside the slot's channel
+  // In case stopband, slots on channel 0 have the Y tone in band and slots on
+  // channel 3 the X tone. The first slot of each context holds the cascade's
+  // settling, so it is skipped.
+  task automatic check_stopband(input int base);
+    int seen [64];
+    int settled;
+    longint worst_leak;
+    longint least_tone;
+    for (int c = 0; c < 64; c++)
+      seen[c] = 0;
+    settled = 0;
+    worst_leak = 0;
+    least_tone = -1;
+    for (int k = base; k < base + case_results && k < u_sink.got_count; k++) begin
+      logic [69:0] word;
+      int channel;
+      longint x_power;
+      longint y_power;
+      longint tone_power;
+      longint leak_power;
+      word = u_sink.got[k];
+      seen[word[69:64]]++;
+      if (seen[word[69:64]] > 8) begin
+        channel = -1;
+        for (int e = 0; e < case_entries; e++)
+          if (case_schedule[e][57:52] == word[69:64])
+            channel = int'(case_schedule[e][51:48]);
+        x_power = power(word[31:0]);
+        y_power = power(word[63:32]);
+        tone_power = channel == 0 ? y_power : x_power;
+        leak_power = channel == 0 ? x_power : y_power;
+        check(channel == 0 || channel == 3, $sformatf("stopband: result %0d from context %0d on channel %0d",
+                                                      k - base, word[69:64], channel));
+        check(leak_power * 1000000 <= tone_power,
+              $sformatf("stopband: result %0d (channel %0d) leaks %0.1f against a tone of %0.1f, less than 60 dB",
+                        k - base, channel, $sqrt(real'(leak_power)), $sqrt(real'(tone_power))));
+        check(tone_power > 100000000, $sformatf("stopband: result %0d (channel %0d) has a tone of only %0.1f",
+                                                k - base, channel, $sqrt(real'(tone_power))));
+        if (leak_power > worst_leak)
+          worst_leak = leak_power;
+        if (least_tone < 0 || tone_power < least_tone)
+          least_tone = tone_power;
+        settled++;
+      end
+    end
+    check(settled >= 16, $sformatf("stopband: %0d settled results, expected 16", settled));
+    if (settled > 0)
+      $display("NOTE stopband: %0d settled results, leak at most %0.1f, tone at least %0.1f", settled,
+               $sqrt(real'(worst_leak)), $sqrt(real'(least_tone)));
+  endtask
+
+  // Run 11: full-scale tone, a retuned context and the filter stopband
   task automatic test_tone_retune();
     int base;
     watchdog_us = 2000;
@@ -2240,6 +2587,15 @@ module zoom_channelizer_tb;
     drain(base, "retune");
     compare_exact(base, "retune");
     expect_clean_counters("retune");
+
+    sample_restart();
+    load_case("stopband");
+    base = u_sink.got_count;
+    play_case(1'b1);
+    drain(base, "stopband");
+    compare_exact(base, "stopband");
+    check_stopband(base);
+    expect_clean_counters("stopband");
   endtask
 
   // Run 12: empty mark, committed range and the drop rule
