@@ -69,6 +69,14 @@ modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
+# the AHB-Lite bus reset is released synchronously to clk_fabric and has
+# an AHB input's budget in both modes
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 9.0]
+against = "mean"
+
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -35,7 +35,8 @@ proc load_procs {script names} {
   }
 }
 load_procs [file join [file dirname [info script]] eco_extracted.tcl] \
-  {extract_corners read_corner_spefs report_round far_clock_sinks report_far_clock_sinks overloaded_nets split_overloaded_nets}
+  {extract_corners read_corner_spefs report_round far_clock_sinks report_far_clock_sinks overloaded_nets split_overloaded_nets
+   clock_sample_sinks}
 
 set phase [expr {[info exists ::env(FLOW_PHASE)] ? $::env(FLOW_PHASE) : "repair"}]
 
@@ -57,6 +58,103 @@ set_signal_layers
 read_corner_spefs $::env(FLOW_OUT)/5_3_eco_check
 report_round "before the last ECO, extracted"
 
+# SRAM outputs near their capacitance limit
+# report_check_types -violators leaves out macro output pins: in the first
+# run from the mended RTL, u_ctx4.u_macro/A_DOUT[51] carried 64.4 fF against
+# 64 in the worst-pin list and in sign-off, and was missing from the
+# violator list that split_overloaded_nets reads. We read the worst-pin list
+# instead, and buffer at the pin every SRAM output within 1 fF of its limit,
+# since sign-off's extraction and ours differ by up to about that much.
+proc buffer_near_limit_macro_outputs {} {
+  set text [capture report_check_types -max_capacitance -max_count 200 -digits 4 -no_line_splits -corner slow]
+  set index 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> name limit cap slack]} continue
+    if {$slack >= 0.001} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set net_name [[$iterm getNet] getName]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_2 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_near_buffer_$index -net_name sram_near_net_$index
+    puts "SRAM output $net_name: $cap pF of $limit, buffer at the pin"
+    incr index
+  }
+  puts "SRAM outputs buffered near their limit: $index"
+}
+
+# Clock sinks after the second round
+# In the first run from the mended RTL, the second round's far-sink buffers
+# (sg13g2_buf_8, 0.16 ns each) left the Y-state registers behind them up to
+# 0.65 ns after the earliest register on this extraction, and
+# u_schedule.u_macro/A_BIST_CLK led the register mean by 0.251 ns at
+# sign-off against the 0.2 ns allowed. A far buffer whose sinks arrive more
+# than target ns after the earliest register is taken out again, with its
+# sinks back on its input net, where the slew is that of the far wire. An
+# SRAM clock pin that leads the register mean by more than lead ns gets a
+# chain of sg13g2_buf_4 at the pin, one per step ns of the excess over
+# lead_goal ns.
+proc rebalance_clock_sinks {target lead lead_goal step} {
+  set block [ord::get_db_block]
+  set latencies [lmap entry [clock_sample_sinks] {lindex $entry 1}]
+  set earliest [tcl::mathfunc::min {*}$latencies]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  puts [format "Clock rebalance: registers from %.3f ns, mean %.3f ns" $earliest $mean]
+
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_far_* [$inst getName]]} continue
+    set parent [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set latest 0.0
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set latency [clock_pin_latency [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {$latency ne "" && $latency > $latest} { set latest $latency }
+    }
+    if {$latest <= $earliest + $target} continue
+    puts [format "Clock rebalance: %s taken out, sinks to %.3f ns" [$inst getName] $latest]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $parent
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend ::eco_reroute_nets [$parent getName]
+    incr removed
+  }
+
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin_name {A_CLK A_BIST_CLK} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set name "[$inst getName]/$pin_name"
+      set latency [get_property [get_pins $name] arrival_max_rise]
+      set ahead [expr {$mean - $latency}]
+      if {$ahead <= $lead} continue
+      set stages [expr {int(ceil(($ahead - $lead_goal) / $step))}]
+      lassign [$iterm getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts [format "Clock rebalance: %s leads by %.3f ns, %d buffers" $name $ahead $stages]
+      set load [list $name]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -load_pins $load -buffer_cell sg13g2_buf_4 \
+          -buffer_name clkbuf_macro_trim_$index -net_name clk_macro_trim_$index -location $location
+        set buffer [[[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput] getInst]
+        set load [list "[$buffer getName]/A"]
+        incr index
+      }
+    }
+  }
+  puts "Clock rebalance: $removed far buffers taken out, $index buffers at SRAM clock pins"
+}
+
 # Unchanged cells stay put: only new and resized cells may move.
 set block [ord::get_db_block]
 set before {}
@@ -66,7 +164,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+set ::eco_reroute_nets {}
+rebalance_clock_sinks 0.53 0.15 0.10 0.09
 split_overloaded_nets
+buffer_near_limit_macro_outputs
 repair_timing -setup -setup_margin 0.05 -max_passes 20 -skip_buffer_removal -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.05
 
@@ -95,6 +196,13 @@ foreach inst [$block getInsts] {
       odb::dbWire_destroy [$net getWire]
       incr touched
     }
+  }
+}
+foreach name $::eco_reroute_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
   }
 }
 puts "Last ECO: wires removed from $touched nets"
