@@ -75,7 +75,6 @@ output_ns = [0.0, 9.0]
 name = "rst_fabric_n"
 modes = ["func", "shift"]
 input_ns = [0.0, 9.0]
-against = "mean"
 
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
