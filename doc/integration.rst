@@ -4,9 +4,8 @@ Integration notes
 The zoom channelizer is placed as one flat hard block of 2,402.88 x
 1,523.34 um. Its signals use Metal1 to Metal5, and its only supply pins are
 six TopMetal2 taps per rail on its own ring. TopMetal1 and TopMetal2 inside
-the outline carry the block's grid. Figures below come from the release 1.0
-run on commit 773b672 (``runs/release_1_0_signed.rst``), which ended SIGNOFF
-PASS.
+the outline carry the block's grid. Figures below come from release 1.2's
+run (``runs/release_1_2.rst``).
 
 Power grid
 ----------
@@ -55,7 +54,7 @@ limit from its taps inward, so the drop from the chip's supply to the taps
 belongs to the chip's own budget.
 
 The drop and current figures below come from sign-off's static drop
-analysis of the release run's database (commit 773b672), fed only at
+analysis of release 1.2's database, fed only at
 the six tap centres of each rail, and from ``make power-report``, which
 scales that analysis by 1.25. The analysis is linear, so the drop and every
 current at 1.25 times the workload's power are 1.25 times the analysed ones.
@@ -63,21 +62,20 @@ current at 1.25 times the workload's power are 1.25 times the analysed ones.
 =====================================  ==============================  ===========================
 Figure                                 Measured                        Limit
 =====================================  ==============================  ===========================
-Workload power (typical corner)        103.9 mW, 86.59 mA a rail
-Static drop at the workload's power    VDD 4.49 mV, VSS 4.17 mV        1.6% (19.2 mV)
-Static drop at 1.25 x that power       VDD 0.468% (5.613 mV), VSS      2% (24 mV)
-                                       0.434% (5.214 mV)
-Current of one tap at 1.25 x           15.2 to 21.4 mA                 (one sixth would be 18.0)
-Worst strap current density at 1.25 x  28.9% of the DC limit (rail)    70%
+Workload power (typical corner)        108.1 mW, 90.11 mA a rail
+Static drop at the workload's power    VDD 4.42 mV, VSS 4.30 mV        1.6% (19.2 mV)
+Static drop at 1.25 x that power       VDD 0.460% (5.521 mV), VSS      2% (24 mV)
+                                       0.448% (5.381 mV)
+Current of one tap at 1.25 x           15.7 to 22.4 mA                 (one sixth would be 18.8)
+Worst strap current density at 1.25 x  39.0% of the DC limit (rail)    70%
 Worst via current density at 1.25 x    6.7% (Via1 to Via4 stacks)      70%
 =====================================  ==============================  ===========================
 
-The six taps of a rail share its current unevenly, from 14.2 to 19.8%
-each on VDD and 14.0 to 19.4% on VSS, and the three north taps carry 54%
-of each rail's current. The worst drop lies in the spine, at
-(835.68, 873.18) um on VDD and (445.92, 763.56) um on VSS, outside the
-macros. These figures are estimates in two respects. Power was analysed at
-the typical corner only, and 10.3% of it (almost all in the two history
+The six taps of a rail share its current unevenly, from 14.1 to 19.9%
+each on VDD and 13.9 to 19.7% on VSS, and the three north taps carry 54%
+of each rail's current. The worst drop lies outside the macros, at
+(857.52, 729.54) um on VDD and (381.36, 672.84) um on VSS. These figures are estimates in two respects. Power was analysed at
+the typical corner only, and 9.9% of it (almost all in the two history
 SRAMs) comes from the kit's typical SRAM Liberty. The SRAM current enters
 at the macros' abstract supply pins, so the drop inside the macros is not
 included.
@@ -121,14 +119,14 @@ Scan (``shift``)  ``scan_in[6:0]``, ``scan_out[6:0]``         clk_sample    10.0
 Scan (``shift``)  ``scan_in[7]``, ``scan_out[7]``            clk_fabric    10.0 ns each way at 25 MHz
 ================  =========================================  ============  =========================
 
-In the release run the sample clock reaches the registers from 2.129 to
-2.717 ns at the slow corner with extracted parasitics, with a mean of
-2.257 ns, which is the arrival that the neighbours balance against. The
-insertion delay of 2.717 ns is within the 3.0 ns limit, the skew over
-every sink is 0.588 ns against 0.6 ns, and the SRAM clock pins lead the
-register mean by at most 0.054 ns against 0.2 ns. ``make clock-check``
-measures all three on the final database. The fabric clock has 0.187 ns
-of skew over its 182 registers (1.036 to 1.223 ns, mean 1.083 ns) and is
+The sample clock reaches the registers from 2.236 to 2.742 ns at the slow
+corner with extracted parasitics, with a mean of 2.347 ns, which is the
+arrival that the neighbours balance against. The insertion delay of
+2.742 ns is within the 3.0 ns limit, the skew over every sink is 0.526 ns
+against 0.6 ns, and the SRAM clock pins lead the register mean by at most
+0.132 ns against 0.2 ns. ``make clock-check`` measures all three on the
+final database. The fabric clock has 0.180 ns of skew over its 184
+registers (0.946 to 1.127 ns, mean 1.030 ns) and is
 asynchronous to the sample clock. Every crossing inside the block has its
 own synchronizer or handshake.
 
@@ -192,52 +190,26 @@ horizontal ones: with a strap of each net every 74 um, 27 um channels
 remain between neighbouring straps on both layers. The chip's own fill of
 the top metals must keep out of the taps.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds ``STATUS.FIFO_LEVEL`` and ``STATUS.FIFO_PEAK`` (interface
-document, section Registers) as an ECO on release 1.0's routed database.
-No start cell moved, and the ports, pins, pin order, outline and
-obstructions are those of release 1.0, so the abstract is unchanged: the
-LEF that ``make eco-views`` writes is byte-identical to release 1.0's. The
-chip team takes again only the GDS and the three timing models, which
-``make eco-views`` writes into ``build/release_1_1/views`` and
-``views/release_1_1`` keeps, with the netlist and each corner's SPEF.
+Release 1.2 is a whole run of the flow on release 1.0's outline and
+floorplan, with release 1.1's ``STATUS`` fields and the mended filterbank
+window and reset crossings. The ports, pins, pin order, outline and
+obstructions are unchanged, so the abstract in ``views/`` is byte-identical
+to that of releases 1.0 and 1.1. The chip team takes again the GDS and the
+three timing models. Against release 1.0's models (commit a18c248), the
+largest changes are at the AHB port, whose registers now lie elsewhere:
 
-Release 1.1 is not signed off: sign-off's count of rerouted nets reads 67
-against the plan's 66, and that goal stays open as a ``tool:`` row of
-``signoff/pending``, with the project's census of both databases standing
-in for it (``runs/release_1_1_census.rst``, clean-checkout run of both
-releases on commit a507799). The census finds 66 nets
-routed again, each of them one that the ECO touched, ``VDD`` and ``VSS``
-changed only by the supply pins of the cells added and removed, and 171
-fill shapes taken out beside the new wiring. Its ECO routes the nets it
-touches with every other net held where release 1.0 routed it, so no wire
-of release 1.0 outside those 66 nets moved, and its buffer on the schedule
-SRAM's ``A_REN`` is release 1.0's. The GDS keeps release 1.0's metal fill
-but for those 171 shapes; no fill is laid anew.
+=======  =======================================  ==================================================
+Corner   Largest change of a delay                Largest change of a constraint
+=======  =======================================  ==================================================
+slow     ``ahb_hrdata[6]`` rise, 2.641 to 1.850 ns  ``ahb_haddr[7]`` rise setup, 2.455 to 4.099 ns
+typical  ``ahb_hrdata[6]`` rise, 1.617 to 1.166 ns  ``ahb_haddr[7]`` rise setup, 1.403 to 2.327 ns
+fast     ``ahb_hrdata[6]`` rise, 1.049 to 0.786 ns  ``ahb_haddr[7]`` rise setup, 0.798 to 1.390 ns
+=======  =======================================  ==================================================
 
-The timing models of ``views/release_1_1`` (rebuilt from that route)
-moved by at most 66 ps in a delay and 291 ps in a constraint. ``make
-eco-views-compare`` pairs every table of the two releases' models and
-prints the largest change of each kind:
-
-=======  =====================================  ===============================================
-Corner   Largest change of a delay              Largest change of a constraint
-=======  =====================================  ===============================================
-slow     ``out_valid`` rise, 3.046 to 3.112 ns  ``ahb_hwdata[10]`` fall setup, 1.972 to 2.263 ns
-typical  ``out_valid`` rise, 1.947 to 1.986 ns  ``ahb_hwdata[10]`` fall setup, 1.117 to 1.279 ns
-fast     ``out_valid`` rise, 1.411 to 1.435 ns  ``ahb_hwdata[10]`` fall setup, 0.625 to 0.715 ns
-=======  =====================================  ===============================================
-
-``out_valid``'s register now also drives the new count gates.
-``ahb_hwdata[10]``'s setup grew because a new count net,
-``eco_fifo_level_2``, runs 175 um on Metal4 on the track beside the
-225 um net that a ``sg13g2_nor4_1`` drives on that input's worst path to
-``ahb_hresp``'s register (``_150867_``): the net's load rose from 44 to
-58 fF at slow and that gate's delay from 1.003 to 1.260 ns. The path
-keeps 6.78 ns of slack against the block's own input budget. Pin
-capacitances moved by less than 0.1 fF. A chip that met timing on release
-1.0's models should be timed again on release 1.1's, with ``out_valid``'s
-clock-to-output 66 ps later and ``ahb_hwdata[10]``'s setup 0.29 ns longer
-at the slow corner.
+Every input stays within its 9.0 ns budget (sign-off's ``sdc`` and
+``slack`` checks), but a chip that met timing on the earlier models must be
+timed again on these. Release 1.1's ECO views stay in ``views/release_1_1``
+as delivered.

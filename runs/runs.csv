@@ -39,3 +39,5 @@ release_1_1_census_attempt3,2026-12-23,6a7ab45,eco stages at 7 threads on that r
 release_1_1_attempt4,2026-12-23,88a6ed0,eco with release 1.0's fill kept (171 shapes out none in); census 77 of 77; frozen+goals: nets_rerouted 67 of 66; signoff --record: SIGNOFF OPEN on the tool: row alone,0.045,0.000,0.047,0,0,1121300,
 releases_one_commit_1_0,2026-12-24,a507799,clean checkout make signoff --release from one commit: release 1.0 (SIGNOFF PASS; own checks pass),0.045,0.000,0.047,0,0,1120700,
 releases_one_commit_1_1,2026-12-24,a507799,clean checkout make signoff --release from one commit: release 1.1 (SIGNOFF FAIL on goals:nets_rerouted 67 of 66 alone; tool: row; census 77 of 77; own checks pass),0.045,0.000,0.047,0,0,1121300,
+release_1_2_first,2026-12-24,2de73b4,make signoff whole run of the mended RTL (SIGNOFF FAIL: electrical 64.4 fF of 64; sdc rst_fabric_n budget; rebuilt; record; own clock skew 0.756 and SRAM lead 0.251),0.044,0.000,0.051,0,0,1136300,
+release_1_2_second,2026-12-24,2f505c1,eco-last to GDS then views and signoff --record (SIGNOFF FAIL on lock alone; own checks pass: skew 0.526 lead 0.132),0.044,0.000,0.052,0,0,1136310,

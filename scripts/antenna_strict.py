@@ -103,11 +103,13 @@ def main():
             fail(f"no GDS {args.gds}")
         os.makedirs(args.out, exist_ok=True)
         deck = write_deck(args.out)
-        report = os.path.join(args.out, "antenna_strict.lyrdb")
+        # KLayout resolves a relative report path from the GDS's folder, which
+        # differs from ours where build/ is a link
+        report = os.path.abspath(os.path.join(args.out, "antenna_strict.lyrdb"))
         if os.path.exists(report):
             os.remove(report)
         with open(os.path.join(args.out, "antenna_strict.log"), "w") as log:
-            status = subprocess.call(["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+            status = subprocess.call(["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
                                       "-rd", f"threads={args.threads}", "-rd", f"report={report}"], stdout=log, stderr=subprocess.STDOUT)
         if status != 0:
             fail(f"klayout exited {status} (log in {args.out})")
