@@ -41,3 +41,4 @@ releases_one_commit_1_0,2026-12-24,a507799,clean checkout make signoff --release
 releases_one_commit_1_1,2026-12-24,a507799,clean checkout make signoff --release from one commit: release 1.1 (SIGNOFF FAIL on goals:nets_rerouted 67 of 66 alone; tool: row; census 77 of 77; own checks pass),0.045,0.000,0.047,0,0,1121300,
 release_1_2_first,2026-12-24,2de73b4,make signoff whole run of the mended RTL (SIGNOFF FAIL: electrical 64.4 fF of 64; sdc rst_fabric_n budget; rebuilt; record; own clock skew 0.756 and SRAM lead 0.251),0.044,0.000,0.051,0,0,1136300,
 release_1_2_second,2026-12-24,2f505c1,eco-last to GDS then views and signoff --record (SIGNOFF FAIL on lock alone; own checks pass: skew 0.526 lead 0.132),0.044,0.000,0.052,0,0,1136310,
+release_1_2_clean,2026-12-24,d0f4d79,clean checkout make signoff --release (SIGNOFF PASS 31 passed; own checks pass; DEF and views identical to release_1_2_second; 1 h 47 min),0.044,0.000,0.052,0,0,1136310,
