@@ -35,3 +35,9 @@ the ECO of ``runs/release_1_1_eco.rst``), in 53 min::
 Again 862 rules ran and no marker was found, and the GDS held every wire
 and cell of the database. A first run on an earlier trial of the ECO was
 stopped before it ended, since that trial's database was replaced.
+
+On release 1.2's GDS and database (the second run's, whose layout the
+clean-checkout release run rebuilt byte for byte)::
+
+  signoff run signoff/zoom_channelizer_extra_rules.toml --only drc --out build/drc_extra/release_1_2
+  PASS  drc          3 of 3 items passed, 1936 s

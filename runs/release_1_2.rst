@@ -147,8 +147,8 @@ fails on two gate shapes at a cumulative ratio of 200.4 against 200, at
 Not run or not checked
 ----------------------
 
-- The kit's extra DRC rules, which the release run leaves out, were not
-  run on release 1.2's GDS.
+- The kit's extra DRC rules, which the release run leaves out, passed on
+  the second run's GDS in a run of their own (``drc_extra_rules.rst``).
 - Power, drop and current density are judged at the typical corner only.
 - Three mutants survive: a stuck valid bit of the first FFT stage, a
   stuck bit in the phase advance's multiplier and the scan-mode bypass of
