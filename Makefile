@@ -22,7 +22,7 @@ include tests/crossing/crossing.mk
 all: final
 
 # What CI runs on every landing
-ci: lock model-test signoff-function crossing-sweep ci-flow floorplan-check signoff-early
+ci: lock model-test signoff-function crossing-sweep ci-flow floorplan-check signoff-early tm2-wide-space-bad
 
 lock:
 	$(SIGNOFF) lock

@@ -46,6 +46,14 @@ antenna-strict: OUT ?= $(CHECKS_OUT)/antenna_strict
 antenna-strict:
 	$(PYTHON) scripts/antenna_strict.py --gds $(GDS) --top zoom_channelizer --out $(OUT) --threads 2
 
+# TopMetal2 space beside wide lines (rule TM2.bR), by the project's deck that
+# sign-off also runs through [decks] own, on one GDS in a minute or so.
+.PHONY: tm2-wide-space tm2-wide-space-bad tm2-kit-probe
+tm2-wide-space: GDS ?= build/zoom_channelizer/final.gds
+tm2-wide-space:
+	$(PYTHON) scripts/layout_drc.py --gds $(GDS) --top zoom_channelizer --out $(CHECKS_OUT)/tm2_wide_space \
+	  --deck rules/tm2_wide_space.drc --expect TM2.bR
+
 # Bad inputs
 # Each check must fail on a broken copy of its input. The clock tree gets the
 # schedule SRAM's clock pins moved onto the root net, the drop analysis a
@@ -130,3 +138,20 @@ power-report-bad:
 	awk -F, -v OFS=, 'NR == 1 || $$1 != "TopMetal2" || $$7 + 0 == 0 || done { print; next } { $$7 = 1.0; done = 1; print }' \
 	  $(RUN)/ir/VDD.current.csv > $(POWER_BAD)/hot/ir/VDD.current.csv
 	$(call power_bad_run,hot,$(LIMITS),^TopMetal2 .* FAIL,a TopMetal2 segment at 1 A)
+
+# The deck on the written case of tests/cases/kit_drc must show exactly one
+# TM2.bR marker, at the pair of 10 um lines 3 um apart.
+tm2-wide-space-bad:
+	@mkdir -p $(CHECKS_OUT)/tm2_case
+	$(PYTHON) tests/cases/kit_drc/make_case.py $(CHECKS_OUT)/tm2_case/case.gds
+	$(PYTHON) scripts/layout_drc.py --gds $(CHECKS_OUT)/tm2_case/case.gds --top kit_drc_case --out $(CHECKS_OUT)/tm2_case/own \
+	  --deck rules/tm2_wide_space.drc --expect-markers TM2.bR=1
+
+# A probe, not a check of the design: the kit's own topmetal2 table on the
+# same case, which in KLayout 0.30.8 reports no TM2.bR marker. It fails once
+# the kit's deck reports the rule, so that the note in the deck is revisited.
+tm2-kit-probe:
+	@mkdir -p $(CHECKS_OUT)/tm2_case
+	$(PYTHON) tests/cases/kit_drc/make_case.py $(CHECKS_OUT)/tm2_case/case.gds
+	$(PYTHON) scripts/layout_drc.py --gds $(CHECKS_OUT)/tm2_case/case.gds --top kit_drc_case --out $(CHECKS_OUT)/tm2_case/kit \
+	  --kit-table topmetal2 --threads 1 --expect TM2.bR --expect-markers TM2.bR=0

@@ -124,6 +124,9 @@ reason = "the AHB-Lite bus reset, released synchronously to clk_fabric by the sy
 # 10,000 cells leaves them out too
 [decks]
 extra_rules = false
+# TopMetal2 space beside wide lines (TM2.bR of the kit's layout rules), which
+# the kit's deck as run by sign-off does not report on this die
+own = ["rules/tm2_wide_space.drc"]
 
 # hand-off views: make views builds them from the final database, and make
 # views-commit copies the abstract and the timing models into views/

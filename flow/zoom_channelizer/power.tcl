@@ -18,7 +18,7 @@
 # 25% minimum density, without fill.
 #
 # Current density at 1.25x, against 70% of the technology's DC limit: the
-# TopMetal2 ring beside a tap carries 8.5 mA each way on 10 um (0.85 mA/um
+# TopMetal2 ring beside a tap carries 8.5 mA each way on 8 um (1.06 mA/um
 # against 11.2), a TopMetal1 strap at most one tap's 17 mA (1.7 mA/um against
 # 10.5). A rail's via stack carries about 0.015 mA, so four cuts across
 # (0.4 mA a cut, 0.28 allowed) are plenty and leave the Metal2 to Metal5
@@ -43,7 +43,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.5
+# Ring: the specification's supply taps put each rail's ring centre line
+# 13 um from the other's (7.74 and 20.74 um from the south die edge, 7.74 and
+# 20.74 um below the north one). The kit's rule TM2.bR wants 5 um beside a
+# TopMetal2 line wider than 5 um over a run of more than 50 um, so the rings
+# are 8 um wide with 5 um between them; the core offset of 5.5 um keeps the
+# centre lines on the taps.
+set ring_width 8.0
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings 5.0 -core_offsets 5.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 74.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 74.0 -offset 20.0 -extend_to_core_ring
@@ -66,7 +73,8 @@ pdngen
 # Supply taps
 # Each rail gets three TopMetal2 pins on its north ring segment and three on
 # its south one, at a sixth, a half and five sixths of the block's width.
-set tap_width 10.0
+# Each pin is a square of the ring's width.
+set tap_width $ring_width
 proc ring_segment {net side} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer TopMetal2]
