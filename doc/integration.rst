@@ -12,7 +12,7 @@ Power grid
 
 The chip grid lands on three taps per rail on the north edge and three on
 the south edge, at a sixth, a half and five sixths of the block's width.
-Each tap is a 10 x 10 um pin on the TopMetal2 segment of the block's ring,
+Each tap is an 8 x 8 um pin on the TopMetal2 segment of the block's ring,
 and the ring spreads the current into the core straps. Coordinates are
 from the block's lower-left corner.
 
@@ -21,14 +21,15 @@ Item              Value
 ================  ==============================================================
 Die               2,402.88 x 1,523.34 um
 Core              (30.24, 30.24) to (2,372.64, 1,493.10) um
-Taps              10 x 10 um on TopMetal2, centres at x = 400.48, 1,201.44 and
+Taps              8 x 8 um on TopMetal2, centres at x = 400.48, 1,201.44 and
                   2,002.40 um
 VDD tap centres   y = 7.74 um (south) and 1,515.60 um (north)
 VSS tap centres   y = 20.74 um (south) and 1,502.60 um (north)
-Ring              TopMetal2 horizontal and TopMetal1 vertical, 10 um wide, 3 um
-                  apart, 4.5 um outside the core, VDD outside. VDD spans
-                  2.74 to 12.74 um and 1,510.60 to 1,520.60 um in y, VSS 15.74
-                  to 25.74 um and 1,497.60 to 1,507.60 um
+Ring              TopMetal2 horizontal and TopMetal1 vertical, 8 um wide, 5 um
+                  apart (rule TM2.bR of the SG13G2 Layout Rules), 5.5 um
+                  outside the core, VDD outside. VDD spans 3.74 to 11.74 um
+                  and 1,511.60 to 1,519.60 um in y, VSS 16.74 to 24.74 um and
+                  1,498.60 to 1,506.60 um
 TopMetal1 straps  vertical, 10 um wide, 74 um pitch for each net. Centres from
                   x = 50.24 um for VSS (32 straps) and 87.24 um for VDD (31)
 TopMetal2 straps  horizontal, 10 um wide, 74 um pitch for each net. Centres

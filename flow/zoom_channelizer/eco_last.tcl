@@ -86,6 +86,43 @@ proc buffer_near_limit_macro_outputs {} {
   puts "SRAM outputs buffered near their limit: $index"
 }
 
+# SRAM inputs near their slew limit
+# The SRAMs allow 0.595 ns of input slew at slow, and a small buffer a few
+# hundred um from its pin comes close to that; this stage's own reroute and
+# sign-off's extraction can then take it over. The driver of each SRAM input
+# within margin ns of its slew limit on this stage's extraction is resized
+# to sg13g2_buf_4 if it is a smaller buffer, and otherwise gets an
+# sg13g2_buf_4 at the pin.
+proc drive_near_limit_macro_inputs {margin} {
+  set text [capture report_check_types -max_slew -max_count 200 -digits 4 -no_line_splits -corner slow]
+  set resized 0
+  set buffered 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> name limit slew slack]} continue
+    if {$slack >= $margin} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_buf_[12]$} $master]} {
+      replace_cell [[$driver getInst] getName] sg13g2_buf_4
+      puts "SRAM input $name: $slew ns of $limit, driver [[$driver getInst] getName] $master resized to sg13g2_buf_4"
+      incr resized
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -load_pins [list $name] -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_input_buffer_$buffered -net_name sram_input_net_$buffered
+      puts "SRAM input $name: $slew ns of $limit, buffer at the pin"
+      incr buffered
+    }
+  }
+  puts "SRAM inputs near their slew limit: $resized drivers resized, $buffered buffered"
+}
+
 # Clock sinks after the second round
 # In the first run from the mended RTL, the second round's far-sink buffers
 # (sg13g2_buf_8, 0.16 ns each) left the Y-state registers behind them up to
@@ -97,7 +134,32 @@ proc buffer_near_limit_macro_outputs {} {
 # SRAM clock pin that leads the register mean by more than lead ns gets a
 # chain of sg13g2_buf_4 at the pin, one per step ns of the excess over
 # lead_goal ns.
-proc rebalance_clock_sinks {target lead lead_goal step} {
+# Where the net that feeds the far buffer's leaf driver has its own driver
+# within near um of the far buffer, and room under the fanout limit of 8,
+# the far buffer is fed from that net instead and stays: its sinks then lie
+# one buffer from the tree, as the leaf's other sinks do, and no long wire
+# is left on them. A leaf driver can stand over 300 um from far sinks that
+# sit beside the net feeding it, and taking the far buffer out would leave
+# them at the end of that wire, over the 150 ps clock-pin slew limit at
+# typical.
+proc feed_from_upper_net {inst near} {
+  set leaf [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} { return "" }
+  set leaf_input [[$leaf getInst] findITerm A]
+  if {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL"} { return "" }
+  set upper [$leaf_input getNet]
+  set driver [$upper getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set loads [llength [lsearch -all -inline -not [lmap iterm [$upper getITerms] {$iterm isOutputSignal}] 1]]
+  if {$loads >= 8} { return "" }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  set distance [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]
+  if {$distance > $near} { return "" }
+  return [list $upper $distance]
+}
+
+proc rebalance_clock_sinks {target lead lead_goal step near} {
   set block [ord::get_db_block]
   set latencies [lmap entry [clock_sample_sinks] {lindex $entry 1}]
   set earliest [tcl::mathfunc::min {*}$latencies]
@@ -105,6 +167,7 @@ proc rebalance_clock_sinks {target lead lead_goal step} {
   puts [format "Clock rebalance: registers from %.3f ns, mean %.3f ns" $earliest $mean]
 
   set removed 0
+  set moved 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf_far_* [$inst getName]]} continue
     set parent [[$inst findITerm A] getNet]
@@ -116,6 +179,18 @@ proc rebalance_clock_sinks {target lead lead_goal step} {
       if {$latency ne "" && $latency > $latest} { set latest $latency }
     }
     if {$latest <= $earliest + $target} continue
+    set upper [feed_from_upper_net $inst $near]
+    if {$upper ne ""} {
+      lassign $upper upper_net distance
+      puts [format "Clock rebalance: %s (sinks to %.3f ns) fed from %s, whose driver is %.0f um away" \
+        [$inst getName] $latest [$upper_net getName] $distance]
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $upper_net
+      lappend ::eco_reroute_nets [$parent getName] [$upper_net getName]
+      incr moved
+      continue
+    }
     puts [format "Clock rebalance: %s taken out, sinks to %.3f ns" [$inst getName] $latest]
     foreach iterm [$output getITerms] {
       if {[$iterm getInst] eq $inst} continue
@@ -152,7 +227,7 @@ proc rebalance_clock_sinks {target lead lead_goal step} {
       }
     }
   }
-  puts "Clock rebalance: $removed far buffers taken out, $index buffers at SRAM clock pins"
+  puts "Clock rebalance: $removed far buffers taken out, $moved fed one level up, $index buffers at SRAM clock pins"
 }
 
 # Unchanged cells stay put: only new and resized cells may move.
@@ -165,9 +240,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set ::eco_reroute_nets {}
-rebalance_clock_sinks 0.53 0.15 0.10 0.09
+rebalance_clock_sinks 0.53 0.15 0.10 0.09 150.0
 split_overloaded_nets
 buffer_near_limit_macro_outputs
+drive_near_limit_macro_inputs 0.04
 repair_timing -setup -setup_margin 0.05 -max_passes 20 -skip_buffer_removal -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.05
 
