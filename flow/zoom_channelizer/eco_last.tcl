@@ -86,41 +86,75 @@ proc buffer_near_limit_macro_outputs {} {
   puts "SRAM outputs buffered near their limit: $index"
 }
 
-# SRAM inputs near their slew limit
-# The SRAMs allow 0.595 ns of input slew at slow, and a small buffer a few
-# hundred um from its pin comes close to that; this stage's own reroute and
-# sign-off's extraction can then take it over. The driver of each SRAM input
-# within margin ns of its slew limit on this stage's extraction is resized
-# to sg13g2_buf_4 if it is a smaller buffer, and otherwise gets an
-# sg13g2_buf_4 at the pin.
-proc drive_near_limit_macro_inputs {margin} {
-  set text [capture report_check_types -max_slew -max_count 200 -digits 4 -no_line_splits -corner slow]
-  set resized 0
-  set buffered 0
-  foreach line [split $text \n] {
-    if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> name limit slew slack]} continue
-    if {$slack >= $margin} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set master [[[$driver getInst] getMaster] getName]
-    if {[regexp {^sg13g2_buf_[12]$} $master]} {
-      replace_cell [[$driver getInst] getName] sg13g2_buf_4
-      puts "SRAM input $name: $slew ns of $limit, driver [[$driver getInst] getName] $master resized to sg13g2_buf_4"
-      incr resized
-    } else {
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -load_pins [list $name] -buffer_cell sg13g2_buf_4 \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name sram_input_buffer_$buffered -net_name sram_input_net_$buffered
-      puts "SRAM input $name: $slew ns of $limit, buffer at the pin"
-      incr buffered
+# Nets near their slew or capacitance limit
+# This stage's own reroute moves a net's slew at slow by up to about
+# 0.09 ns and its capacitance by up to about 0.006 pF, so nets within
+# slew_margin ns (SRAM inputs) or cap_margin pF (any pin) of a limit on this
+# stage's extraction are driven harder. A driver that is an sg13g2_buf_1 or
+# _2 is resized to sg13g2_buf_4, and an sg13g2_buf_4 to _8. Otherwise an
+# SRAM input gets an sg13g2_buf_4 at its pin, since a buffer at the driver
+# leaves the long wire on the pin, and a pin near its capacitance limit an
+# sg13g2_buf_8 at its driver. SRAM outputs are left to
+# buffer_near_limit_macro_outputs.
+proc near_limit_nets {slew_margin cap_margin} {
+  set nets {}
+  foreach {check margin} [list -max_slew $slew_margin -max_capacitance $cap_margin] {
+    set text [capture report_check_types $check -max_count 300 -digits 4 -no_line_splits -corner slow]
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> name limit value slack]} continue
+      if {$slack >= $margin} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set block_pin [[[$iterm getInst] getMaster] isBlock]
+      if {$check eq "-max_slew" && !($block_pin && [$iterm isInputSignal])} continue
+      if {$block_pin && [$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      if {![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] [list $name $check $value $limit]
+      }
     }
   }
-  puts "SRAM inputs near their slew limit: $resized drivers resized, $buffered buffered"
+  return $nets
+}
+
+proc drive_near_limit_nets {slew_margin cap_margin} {
+  set block [ord::get_db_block]
+  set counts {resized 0 at_pin 0 at_driver 0}
+  set index 0
+  dict for {net_name entry} [near_limit_nets $slew_margin $cap_margin] {
+    lassign $entry name check value limit
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    set what [format "%s %s %.4f of %.4f" $name [string range $check 5 end] $value $limit]
+    if {[regexp {^sg13g2_buf_([124])$} $master -> size]} {
+      set bigger [expr {$size == 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+      replace_cell [$driver_inst getName] $bigger
+      puts "Near limit: $what, [$driver_inst getName] $master resized to $bigger"
+      dict incr counts resized
+    } elseif {$check eq "-max_slew"} {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+      insert_buffer -load_pins [list $name] -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name near_limit_buffer_$index -net_name near_limit_net_$index
+      puts "Near limit: $what, sg13g2_buf_4 at the SRAM pin"
+      dict incr counts at_pin
+      incr index
+    } else {
+      lassign [$driver getAvgXY] found x y
+      insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name near_limit_buffer_$index -net_name near_limit_net_$index
+      puts "Near limit: $what, sg13g2_buf_8 at the driver [$driver_inst getName]"
+      dict incr counts at_driver
+      incr index
+    }
+  }
+  puts "Nets near their limit: [dict get $counts resized] drivers resized, [dict get $counts at_pin] buffers at SRAM pins, [dict get $counts at_driver] at drivers"
 }
 
 # Clock sinks after the second round
@@ -243,7 +277,7 @@ set ::eco_reroute_nets {}
 rebalance_clock_sinks 0.53 0.15 0.10 0.09 150.0
 split_overloaded_nets
 buffer_near_limit_macro_outputs
-drive_near_limit_macro_inputs 0.04
+drive_near_limit_nets 0.1 0.01
 repair_timing -setup -setup_margin 0.05 -max_passes 20 -skip_buffer_removal -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.05
 
