@@ -4,8 +4,8 @@ Integration notes
 The zoom channelizer is placed as one flat hard block of 2,402.88 x
 1,523.34 um. Its signals use Metal1 to Metal5, and its only supply pins are
 six TopMetal2 taps per rail on its own ring. TopMetal1 and TopMetal2 inside
-the outline carry the block's grid. Figures below come from release 1.2's
-run (``runs/release_1_2.rst``).
+the outline carry the block's grid. Figures below come from release 1.3's
+run (``runs/release_1_3.rst``).
 
 Power grid
 ----------
@@ -55,7 +55,7 @@ limit from its taps inward, so the drop from the chip's supply to the taps
 belongs to the chip's own budget.
 
 The drop and current figures below come from sign-off's static drop
-analysis of release 1.2's database, fed only at
+analysis of release 1.3's database, fed only at
 the six tap centres of each rail, and from ``make power-report``, which
 scales that analysis by 1.25. The analysis is linear, so the drop and every
 current at 1.25 times the workload's power are 1.25 times the analysed ones.
@@ -64,16 +64,16 @@ current at 1.25 times the workload's power are 1.25 times the analysed ones.
 Figure                                 Measured                        Limit
 =====================================  ==============================  ===========================
 Workload power (typical corner)        108.1 mW, 90.11 mA a rail
-Static drop at the workload's power    VDD 4.42 mV, VSS 4.30 mV        1.6% (19.2 mV)
-Static drop at 1.25 x that power       VDD 0.460% (5.521 mV), VSS      2% (24 mV)
-                                       0.448% (5.381 mV)
-Current of one tap at 1.25 x           15.7 to 22.4 mA                 (one sixth would be 18.8)
-Worst strap current density at 1.25 x  39.0% of the DC limit (rail)    70%
+Static drop at the workload's power    VDD 4.66 mV, VSS 4.55 mV        1.6% (19.2 mV)
+Static drop at 1.25 x that power       VDD 0.485% (5.821 mV), VSS      2% (24 mV)
+                                       0.474% (5.683 mV)
+Current of one tap at 1.25 x           15.7 to 22.5 mA                 (one sixth would be 18.8)
+Worst strap current density at 1.25 x  39.1% of the DC limit (rail)    70%
 Worst via current density at 1.25 x    6.7% (Via1 to Via4 stacks)      70%
 =====================================  ==============================  ===========================
 
-The six taps of a rail share its current unevenly, from 14.1 to 19.9%
-each on VDD and 13.9 to 19.7% on VSS, and the three north taps carry 54%
+The six taps of a rail share its current unevenly, from 13.9 to 20.0%
+each on VDD and 14.1 to 19.5% on VSS, and the three north taps carry 54%
 of each rail's current. The worst drop lies outside the macros, at
 (857.52, 729.54) um on VDD and (381.36, 672.84) um on VSS. These figures are estimates in two respects. Power was analysed at
 the typical corner only, and 9.9% of it (almost all in the two history
@@ -120,14 +120,14 @@ Scan (``shift``)  ``scan_in[6:0]``, ``scan_out[6:0]``         clk_sample    10.0
 Scan (``shift``)  ``scan_in[7]``, ``scan_out[7]``            clk_fabric    10.0 ns each way at 25 MHz
 ================  =========================================  ============  =========================
 
-The sample clock reaches the registers from 2.236 to 2.742 ns at the slow
+The sample clock reaches the registers from 2.237 to 2.722 ns at the slow
 corner with extracted parasitics, with a mean of 2.347 ns, which is the
 arrival that the neighbours balance against. The insertion delay of
-2.742 ns is within the 3.0 ns limit, the skew over every sink is 0.526 ns
+2.722 ns is within the 3.0 ns limit, the skew over every sink is 0.507 ns
 against 0.6 ns, and the SRAM clock pins lead the register mean by at most
 0.132 ns against 0.2 ns. ``make clock-check`` measures all three on the
-final database. The fabric clock has 0.180 ns of skew over its 184
-registers (0.946 to 1.127 ns, mean 1.030 ns) and is
+final database. The fabric clock has 0.179 ns of skew over its 184
+registers (0.946 to 1.125 ns, mean 1.029 ns) and is
 asynchronous to the sample clock. Every crossing inside the block has its
 own synchronizer or handshake.
 
@@ -193,6 +193,14 @@ the top metals must keep out of the taps.
 
 Releases
 --------
+
+Release 1.3 is release 1.2 with the supply ring redrawn: 8 um wide with
+5 um between the rails (rule TM2.bR), on the same centre lines. The tap
+pins are 8 x 8 um on the same centres, and the abstract's TopMetal1 and
+TopMetal2 obstructions follow the ring; pins, outline and signal
+obstructions are unchanged. The chip team takes again the abstract, the
+GDS and the three timing models, whose entries moved by the reroute (no
+model was compared with release 1.2's here).
 
 Release 1.2 is a whole run of the flow on release 1.0's outline and
 floorplan, with release 1.1's ``STATUS`` fields and the mended filterbank

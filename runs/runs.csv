@@ -42,3 +42,7 @@ releases_one_commit_1_1,2026-12-24,a507799,clean checkout make signoff --release
 release_1_2_first,2026-12-24,2de73b4,make signoff whole run of the mended RTL (SIGNOFF FAIL: electrical 64.4 fF of 64; sdc rst_fabric_n budget; rebuilt; record; own clock skew 0.756 and SRAM lead 0.251),0.044,0.000,0.051,0,0,1136300,
 release_1_2_second,2026-12-24,2f505c1,eco-last to GDS then views and signoff --record (SIGNOFF FAIL on lock alone; own checks pass: skew 0.526 lead 0.132),0.044,0.000,0.052,0,0,1136310,
 release_1_2_clean,2026-12-24,d0f4d79,clean checkout make signoff --release (SIGNOFF PASS 31 passed; own checks pass; DEF and views identical to release_1_2_second; 1 h 47 min),0.044,0.000,0.052,0,0,1136310,
+release_1_3_first,2026-12-25,25d5b4f,make signoff --record with the 8 um ring 5 um apart (SIGNOFF FAIL: clocks 165.9 ps at y_state[506]; electrical A_REN 0.6017 ns of 0.5952; rebuilt; own checks pass; own/tm2_wide_space clean),0.059,0.000,0.017,0,0,1136190,
+release_1_3_eco_a,2026-12-25,3d53e44,eco-last to its check (far buffers fed one level up; flow check: A_REN 0.60 ns and y_state[170] Q 0.3027 pF over),0.059,0.000,0.016,,,,
+release_1_3_eco_b,2026-12-25,uncommitted,eco-last to its check (buffer at the driver of near-limit nets; flow check: u_ctx3 A_BIST_ADDR[6] 0.5998 ns over),0.059,0.000,0.024,,,,
+release_1_3,2026-12-25,79f570f,eco-last to GDS then views-commit and make signoff --record (SIGNOFF PASS 30 passed; own checks pass),0.059,0.000,0.024,0,0,1136535,
