@@ -41,3 +41,16 @@ clean-checkout release run rebuilt byte for byte)::
 
   signoff run signoff/zoom_channelizer_extra_rules.toml --only drc --out build/drc_extra/release_1_2
   PASS  drc          3 of 3 items passed, 1936 s
+
+Release 1.3
+-----------
+
+On release 1.3's GDS and database (``runs/release_1_3.rst``), in 67 min
+beside other runs::
+
+  signoff run signoff/zoom_channelizer_extra_rules.toml --only drc --out build/drc_extra/release_1_3
+  PASS  drc          3 of 3 items passed, 4028 s
+
+862 rules ran and no marker was found, and the GDS held every wire and
+cell of the database. This configuration does not run the project's
+TM2.bR deck; the release run does.

@@ -154,7 +154,8 @@ Not run or not checked
 
 - No clean checkout has repeated the signed-off run with ``--release``,
   so ``record`` wrote the figures and compared none.
-- The kit's extra DRC rules were not run to an end on release 1.3's GDS.
+- The kit's extra DRC rules ran in a run of their own and passed (862
+  rules, ``drc_extra_rules.rst``).
 - ``make antenna-strict`` was not run on release 1.3's GDS.
 - Release 1.2's GDS was not rebuilt to show the project's TM2.bR deck
   failing on the old ring; the written case stands in.
